@@ -30,7 +30,9 @@ exec python3 eco/polarity.py $::env(RESULTS)/eco_trial.v --added $eco_added_list
 # The routed design takes on the revised netlist. Cells that still serve keep
 # their places and wires, and the new ones are placed, repaired and globally
 # routed. Setup repair sizes cells and swaps pins, but moves no cell, adds no
-# buffer and copies no gate, since every added cell counts against the limit.
+# buffer, copies no gate and rebuilds no cone of logic, since every added
+# cell counts against the limit (rebuilt cones had added 39 cells in the
+# lanes, and they rebuilt the hand-built counter too).
 update_layout -setup_margin 2 \
-  -repair_args {-skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_buffering} \
+  -repair_args {-skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_remap} \
   $eco_netlist
