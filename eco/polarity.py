@@ -380,6 +380,23 @@ class Choice:
 
 
 # REWRITE
+# Cells that eco/counter_cells.py wrote gate by gate, in the polarities at
+# hand, keep their forms.
+HAND_BUILT = "early_count_"
+
+
+# DRIVE
+# A new gate that drives a wide register group (32 cache entries) gets the
+# twice stronger size of its kind, as an AND2x2 has, so that the layout
+# update needs no buffer for the load.
+STRONG_FANOUT = 16
+
+
+def stronger(master, library):
+    candidate = re.sub(r"x1(_ASAP7)", r"x2\1", master)
+    return candidate if candidate != master and candidate in library.functions else master
+
+
 def rewrite(choice):
     netlist = choice.netlist
     inverter_of = {}
@@ -399,6 +416,12 @@ def rewrite(choice):
             inverters.append((f"polarity_inverter_{len(inverters)}", master, net, output))
             inverter_of[net] = output
         return inverter_of[net]
+
+    fanout = collections.Counter()
+    for name, (master, pins) in netlist.cells.items():
+        for pin, nets in pins.items():
+            if not graft.is_output(master, pin):
+                fanout.update(nets)
 
     edits = {}
     for gate in sorted(choice.gates):
@@ -420,6 +443,8 @@ def rewrite(choice):
         for pin, nets in pins.items():
             if graft.is_output(master, pin):
                 connections[pin] = nets[0]
+                if fanout[nets[0]] >= STRONG_FANOUT:
+                    other = stronger(other, choice.library)
         edits[gate] = (other, connections)
 
     # Cells that stay read the polarity that they read before.
@@ -481,7 +506,7 @@ def main():
     check_forms(library)
     netlist = LayoutNetlist(args.netlist)
     added = {clean(line).replace("\\[", "[").replace("\\]", "]") for line in open(args.added) if line.strip()}
-    added = {name for name in netlist.cells if clean(name) in added}
+    added = {name for name in netlist.cells if clean(name) in added and not clean(name).startswith(HAND_BUILT)}
     choice = Choice(netlist, library, added)
     before = choice.total()
     choice.anneal(args.seed, args.sweeps)

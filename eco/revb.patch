@@ -32,7 +32,8 @@
    assign cur_done = append_commit || append_drop;
  
    // Placement in the block. A row is taken lazily at the first slot of each
-@@ -363,6 +371,7 @@
+@@ -362,7 +370,8 @@
+   logic [BLOCK_W-1:0]       new_head;
    logic [BLOCK_W-1:0]       new_tail;
    logic [COUNT_W-1:0]       new_count;
 -  logic [3:0]               new_fill;
@@ -58,7 +59,8 @@
          entry_row[i] <= new_row;
          entry_closed[i] <= new_closed;
        end
-@@ -598,6 +608,8 @@
+@@ -597,7 +607,9 @@
+   logic                     next_list_hit;
    logic                     next_block_hit;
    logic                     next_masked;
 -  logic [3:0]               next_fill;
@@ -214,11 +216,11 @@
  
    // The low three bits take the events and the upper thirteen only a carry,
    // so the increment and the saturation test of the upper part start from
-@@ -296,14 +295,22 @@
+@@ -296,14 +295,23 @@
      endcase
    end
  
-+  logic [31:0] base_value;
++  (* keep *) logic [31:0] base_value;                 // the base revision's read data
 +  logic        early_read;
 +
    always_comb begin
@@ -235,7 +237,8 @@
    end
  
 +  // EARLY_CLOSES joins the read data behind the other registers, whose
-+  // select reads it as 0, so that their read paths stay as they are.
++  // select reads it as 0, so that their read paths stay as they are; the
++  // base read data is kept as a net of its own for that.
 +  assign early_read = read_addr == REG_EARLY_CLOSES && !core_rst;
 +  assign read_value = base_value | (early_read ? {16'd0, counter_value[3]} : 32'd0);
 +

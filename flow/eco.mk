@@ -7,7 +7,8 @@ include tools/eco.mk
 ECO_VARIANT = revb
 ECO_RESULTS = build/flow/$(ECO_VARIANT)
 BASE_RESULTS = build/flow/base
-ECO_PATCH = eco/revb.patch
+ECO_PATCH ?= eco/revb.patch
+ECO_SCRIPT ?= eco/revb_eco.tcl
 ECO_RTL = $(ECO_RESULTS)/rtl
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
 ECO_START = $(BASE_RESULTS)/5_route.odb
@@ -48,19 +49,20 @@ eco-synth: eco-rtl eco-choices
 # and chains, so that only the changed logic differs from the base layout.
 eco-netlist: eco-synth place
 	$(ECO_STAGE) netlist --inputs $(ECO_RESULTS)/1_synth.v $(BASE_RESULTS)/1_synth.v $(BASE_RESULTS)/reports/scan_chains.txt \
-	  eco/graft_gates.py eco/revb_netlist.tcl flow/scan_swap.tcl $(FLOW_COMMON) \
-	  --outputs 2_eco.v -- \
+	  eco/graft_gates.py eco/revb_netlist.tcl eco/counter_cells.py eco/polarity.py flow/scan_swap.tcl $(FLOW_COMMON) \
+	  --outputs 2_eco.v 2_eco_scan.v -- \
 	  sh -c '$(PYTHON) eco/graft_gates.py --base $(BASE_RESULTS)/1_synth.v --new $(ECO_RESULTS)/1_synth.v \
 	      --out $(ECO_RESULTS)/1_synth_gates.v && \
 	    env IN_NETLIST=$(ECO_RESULTS)/1_synth_gates.v BASE_CHAINS=$(BASE_RESULTS)/reports/scan_chains.txt \
-	      OUT_CHAINS=$(ECO_RESULTS)/reports/scan_chains.txt OUT_NETLIST=$(ECO_RESULTS)/2_eco.v \
-	      $(PNR_RUN) eco/revb_netlist.tcl'
+	      OUT_CHAINS=$(ECO_RESULTS)/reports/scan_chains.txt OUT_NETLIST=$(ECO_RESULTS)/2_eco_scan.v \
+	      $(PNR_RUN) eco/revb_netlist.tcl && \
+	    $(PYTHON) eco/counter_cells.py $(ECO_RESULTS)/2_eco_scan.v --out $(ECO_RESULTS)/2_eco.v'
 
 eco-layout: eco-netlist route
-	$(ECO_STAGE) route --inputs $(ECO_START) $(ECO_RESULTS)/2_eco.v eco/revb_eco.tcl eco/polarity.py eco/graft_gates.py $(ECO_HOOK) $(FLOW_COMMON) \
+	$(ECO_STAGE) route --inputs $(ECO_START) $(ECO_RESULTS)/2_eco.v $(ECO_SCRIPT) eco/polarity.py eco/graft_gates.py $(ECO_HOOK) $(FLOW_COMMON) \
 	  --outputs 5_route.odb 5_route.def 5_route.v 5_route.spef -- \
 	  env IN_DB=$(ECO_START) ECO_NETLIST=$(ECO_RESULTS)/2_eco.v ECO_HOOK=$(ECO_HOOK) OUT_DB=$(ECO_RESULTS)/5_route.odb \
-	  $(PNR_RUN) eco/revb_eco.tcl
+	  $(PNR_RUN) $(ECO_SCRIPT)
 
 # Instances added, removed, resized and moved against the routed base. The
 # list is the except list of the revision's frozen check.
