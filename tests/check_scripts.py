@@ -162,6 +162,20 @@ def cases(args, work):
     yield ("x_check", "pass", "X CHECK RTL PASS", x_check_good)
     yield ("x_check", "fail", "XCHECK unknown ms_ready", unknown_bad)
 
+    counter = CASES / "counter_cells" / "counter_logic.v"
+    counter_cells = ROOT / "eco" / "counter_cells.py"
+
+    def counter_good():
+        need_variable("PLATFORM_DIR")
+        return [PYTHON, counter_cells, counter, "--out", work / "counter_good.v"]
+
+    def counter_bad():
+        need_variable("PLATFORM_DIR")
+        return [PYTHON, counter_cells, counter, "--out", work / "counter_bad.v", "--break-bit", "9"]
+
+    yield ("counter_cells", "pass", "every register input is unchanged", counter_good)
+    yield ("counter_cells", "fail", "counter_cells: count", counter_bad)
+
     trace_match = ROOT / "tests" / "trace_match.py"
 
     def trace_bad():
