@@ -500,6 +500,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--sweeps", type=int, default=200)
+    parser.add_argument("--distrust", action="append", default=[],
+                        help="netlist of a trial update of an earlier answer")
+    parser.add_argument("--distrust-added", action="append", default=[],
+                        help="cells that that trial update added")
     args = parser.parse_args()
 
     library = Library(os.environ["PLATFORM_DIR"])
@@ -508,6 +512,19 @@ def main():
     added = {clean(line).replace("\\[", "[").replace("\\]", "]") for line in open(args.added) if line.strip()}
     added = {name for name in netlist.cells if clean(name) in added and not clean(name).startswith(HAND_BUILT)}
     choice = Choice(netlist, library, added)
+    # Polarities that a random-word match took for kept nets, but for which
+    # a trial update of an earlier answer still had to add an inverter.
+    distrusted = set()
+    for trial, trial_added in zip(args.distrust, args.distrust_added):
+        later = LayoutNetlist(trial)
+        names = {clean(line).replace("\\[", "[").replace("\\]", "]") for line in open(trial_added) if line.strip()}
+        values = simulate(later, library)
+        for name, (master, pins) in later.cells.items():
+            if clean(name) in names and kind(master) == "INV" and pins["Y"][0] in values:
+                distrusted.add(values[pins["Y"][0]])
+    choice.kept -= distrusted
+    if distrusted:
+        print(f"polarity: {len(distrusted)} polarities that trial updates still had to invert are not taken as kept")
     before = choice.total()
     choice.anneal(args.seed, args.sweeps)
     after = choice.total()

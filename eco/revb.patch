@@ -88,33 +88,40 @@
      view_closed <= next_closed;
      view_saturated <= next_saturated;
    end
-@@ -688,6 +702,9 @@
+@@ -687,8 +701,8 @@
+   // first touch, since the tile missed and the oldest entry is now free.
    logic [CACHE_ENTRIES-1:0] close_needs;
    logic                     next_hit;
-   logic                     next_fits;
+-  logic                     next_fits;
+-  logic                     next_append_req;
 +  logic                     next_early_fill;
-+  logic                     next_early_req;
 +  logic                     next_block_req;
-   logic                     next_append_req;
    logic                     request;
    logic [ENTRY_W-1:0]       flush_second;
-@@ -700,6 +717,15 @@
-   assign next_fits = next_masked ? next_fill <= 4'd12 : next_fill != 4'd15;
-   assign next_append_req = next_hit ? !next_fits && !next_closed && !next_saturated
-                                     : !next_started && !next_victim;
+ 
+@@ -697,9 +711,18 @@
+   end
+ 
+   assign next_hit = next_match != '0;
+-  assign next_fits = next_masked ? next_fill <= 4'd12 : next_fill != 4'd15;
+-  assign next_append_req = next_hit ? !next_fits && !next_closed && !next_saturated
+-                                    : !next_started && !next_victim;
 +
-+  // An entry that will leave fewer than 3 free slots asks for its block too.
-+  // Behind an early close of the same list no block is asked for, granted or
-+  // not, so that the grant stays off the path into alloc_req. A refusal means
-+  // that the pool is empty until the next frame, so the entry behind it is
-+  // appended or dropped as with a refused request, a cycle later at most.
++  // An entry that will leave fewer than 3 free slots asks for its block, as
++  // does one that does not fit (its fill is higher still). Behind an early
++  // close of the same list no block is asked for, granted or not, so that
++  // the grant stays off the path into alloc_req. A refusal means that the
++  // pool is empty until the next frame, so the entry behind it is appended
++  // or dropped as with a refused request, a cycle later at most. The
++  // threshold takes the place of the base's fit test in the same position,
++  // so that the request adds no gate to the append loop.
 +  assign next_early_fill = next_masked ? next_fill >= 4'd10 : next_fill >= 4'd12;
-+  assign next_early_req = next_hit && next_early_fill && !next_closed && !next_saturated;
-+  assign next_block_req = next_append_req && !(next_hit && next_early_ready) || next_early_req && !next_early_ready;
++  assign next_block_req = next_hit ? next_early_fill && !next_closed && !next_saturated && !next_early_ready
++                                   : !next_started && !next_victim;
    assign flush_second = flush_index + 1'b1;
  
    always_comb begin
-@@ -710,7 +736,7 @@
+@@ -710,7 +733,7 @@
          end else if (append_step && miss) begin
            request = view_victim && close_needs[alloc_ptr];
          end else begin
@@ -123,7 +130,7 @@
          end
        end
        CLOSE: begin
-@@ -732,10 +758,10 @@
+@@ -732,10 +755,10 @@
          end
        end
        LOAD_RECORD: begin
@@ -136,7 +143,7 @@
        end
        default: begin
          request = 1'b0;
-@@ -784,14 +810,14 @@
+@@ -784,14 +807,14 @@
      if (rst) begin
        drop_event <= 1'b0;
        evict_event <= 1'b0;
@@ -153,7 +160,7 @@
    // LANE BUFFER WRITE
    // Slot s of a block is bits [32 (s mod 2) +: 32] of macro (s mod 8) / 2, in
    // the row of half s / 8. An entry from slot 6 or 7 wraps into macro 0 of
-@@ -847,16 +873,17 @@
+@@ -847,16 +870,17 @@
    job_t            job_in;
    job_t            job_out;
  

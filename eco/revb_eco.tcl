@@ -196,6 +196,25 @@ if {[worst_slack -max] < 0} {
   read_spef $results/5_route.spef
 }
 
+# SIZES ON EXTRACTED WIRES
+# Ends that threshold swaps could not mend take larger sizes of the cells on
+# their paths. Only those cells and their neighbours move, and only the
+# changed nets are routed again.
+if {[worst_slack -max] < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 3 -sequence {size swap vt_swap} -skip_last_gasp
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_masters
+  global_connect
+  detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  write_results $fill_masters
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results/5_route.spef
+  read_spef $results/5_route.spef
+}
+
 proc count_drc {file} {
   set count 0
   if {[file exists $file]} {
