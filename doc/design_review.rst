@@ -95,9 +95,11 @@ cover is not in place yet, the row says so.
      - Item budget in the plan, about 50% local density with padding around
        the register group and each lane's close logic, and a trial ECO on
        the first routed base database before RTL freeze.
-     - ECO change count from the database difference. Open: four attempts
-       gave 528, 516, 422 and 353 added or moved instances against 300;
-       see the ECO notes.
+     - ECO change count from the database difference. Five attempts gave
+       528, 516, 422, 353 and 290 added or moved instances against 300; the
+       fifth (run 008) meets the limit with the counter built gate by gate
+       and the request ahead in the place of the base's fit test. See the
+       ECO notes.
    * - DR-08
      - Four 16.72 um replay-cache macros with pins on the west edge need
        66.9 um plus channels, about 103 um with facing pairs on 14 um

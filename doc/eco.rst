@@ -21,12 +21,14 @@ update then finds those cones again and copies only the terms that are new.
   the tail, and the entry's fill is written as 0. A refused block leaves the
   block open, the entry is still appended and nothing is counted. The event
   is registered as ``early_close_event``.
-* The request one cycle ahead keeps the base request as it is and adds a
-  second term for an entry that will leave fewer than 3 free slots
-  (``next_early_req``, fill of 10 or more before a masked entry, 12 or more
-  before a full one). Behind an early close of the same list neither term
-  applies, whether the block was granted or not, so the grant never reaches
-  ``alloc_req``. A refusal means that the pool is empty until the next frame
+* The request one cycle ahead asks for a block for an entry that will
+  leave fewer than 3 free slots (``next_early_fill``: a fill of 10 or more
+  before a masked entry, 12 or more before a full one). An entry that does
+  not fit has a higher fill still, so this threshold takes the place of the
+  base's fit test in the same expression, and the request adds no gate in
+  series to the append loop. Behind an early close of the same list no
+  block is asked for, whether the block was granted or not, so the grant
+  never reaches ``alloc_req``. A refusal means that the pool is empty until the next frame
   (grants are taken in index order and the pool registers only change
   between frames), so the entry behind it is appended or dropped exactly as
   after a refused request. An entry that does not fit then waits one cycle
@@ -41,7 +43,9 @@ update then finds those cones again and copies only the terms that are new.
 * ``mbr_regs``: a fourth counter in the existing counter loop takes the
   lanes' events (0 to 4 a cycle). Its read value is ORed into the read data
   behind the base read select, which reads ``0x02C`` as 0, so that the read
-  paths of the other registers stay as they are.
+  paths of the other registers stay as they are. The base read data
+  (``base_value``) carries ``(* keep *)``, so that synthesis puts the OR
+  behind it instead of into the base read multiplexers.
 
 The testbench knows revision B under ``+revb``. All twelve runs of the bench
 list passed on the patched RTL with ``+revb``, built as the sign-off bench
@@ -75,16 +79,30 @@ ECO steps
    stage does, and stitches every chain in the base order. Each new flop goes
    right behind the base flop with the most similar name. The listing is
    written to ``reports/scan_chains.txt``.
+#. ``eco/counter_cells.py`` replaces the synthesized next-state logic of the
+   new counter (see the fifth attempt) with cells of its own and gives the 20
+   new flops the ``SDFHx3`` size. It checks the new cells against the
+   counter's arithmetic on 2,048 counts, saturation among them, and every
+   register input of the design against the netlist before it on random
+   words, and stops on any difference. Its self-test
+   (``tests/check_scripts.py``) runs it on a committed extract of the
+   counter logic, once as it is and once with one bit wired to the wrong
+   sum, which it must refuse.
 #. ``eco/revb_eco.tcl`` reads ``build/flow/base/5_route.odb`` and takes out
    the fill. A trial of the netlist update lists the cells that it would
    add and is taken back. ``eco/polarity.py`` then gives each new gate the
    form (the gate itself, its dual cell with inverted inputs and output, or
    an inverting twin) that needs the fewest inverters, and checks by
    simulation that every register, macro and port input keeps its signal.
+   The counter's own cells keep their forms, and a new gate that drives 16
+   or more pins takes its x2 size. A trial update of that answer shows the
+   inverters that the update still adds where the step took a kept net for
+   a polarity; the step runs again without trusting those, three times in
+   all.
 #. Every base cell is locked while the routed design takes on the rewritten
    netlist, so that legalization places only the new cells. Repair of the
    new cells sizes them and swaps pins, but adds no buffer for setup, moves
-   no cell and copies no gate.
+   no cell, copies no gate and rebuilds no cone of logic.
 #. The paths that are still late are mended by a second setup repair that
    may change base cells too, but only to cells of the same footprint
    (threshold swaps), with a margin of 20 ps on the estimated wires. That
@@ -98,7 +116,8 @@ ECO steps
    changed nets are routed in detail. Hold is checked on extracted wires,
    and only ends that miss get a hold cell. Ends that miss setup on
    extracted wires get threshold swaps alone (margin 3 ps), which leave the
-   wires as routed.
+   wires as routed. Ends that still miss take larger sizes on their paths,
+   after which the changed nets are routed again.
 #. The finishing stage runs on the ECO database as it does for the base.
 #. ``eco/count_changes.py`` compares the base and ECO DEF files and lists
    every added, removed, resized and moved instance in
@@ -469,21 +488,198 @@ were tried on top of the last column and left out:
    * - ``close_block`` and ``first_touch`` kept too
      - 414
 
+Fifth attempt
+-------------
+
+This attempt ran on the same base as the fourth (``build/flow/base``, setup
++6.4 ps at SS, hold +13.7 ps at FF). Of the 353 cells of the fourth, the
+counter with its read path took 106 gates and inverters besides its 16
+flops, and the four lanes 202 cells, 59 of them buffers and rebuilt cones
+from repair.
+
+The counter cell by cell
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis builds the new counter as the other three, with a load enable.
+On flops that have only ``QN`` every held bit then needs an inverter and a
+multiplexer. ``eco/counter_cells.py`` takes out the 61 to 63 cells of that
+logic and writes 52 cells without an enable, since an idle cycle adds 0:
+
+* The low three bits add the four events with three full adders. ``FAx1``
+  has inverted outputs, so a full adder of inverted inputs (the flops'
+  ``QN``) gives true outputs; two inverters turn polarity between the
+  adders, and one gives bit 1 its true sum.
+* The upper thirteen bits form their increment from the count alone: an OR
+  chain on ``QN`` gives, for each bit, "not all lower upper bits are ones",
+  and an XNOR a bit gives the inverted incremented bit. An ``AOI221`` a bit
+  then picks the held bit (no carry from the low part), the increment (a
+  carry) or 1 (a carry with all upper bits at one), and 0 under the clear.
+  The events thus reach the flops through about seven gates. A first version
+  with the carry rippling through the upper bits missed setup by 668 ps on
+  estimated wires before repair.
+* Bits 0 to 3 take an ``OA21`` of their sum, the overflow and the clear.
+
+The clear of the old logic is found by simulation (a net from outside it
+under which every next-state bit is 0, and its inverse), so that the new
+cells read the same nets. The counter and event flops take ``SDFHx3``, which
+removed the slew buffers that the update had put on their outputs.
+
+Results
+~~~~~~~
+
+Each run starts from the same base and differs from the one named by the
+change given; counts are from ``reports/eco_count.txt`` and flow slacks from
+``reports/5_route.summary`` of each run's folder. Runs that were not kept
+were made in folders of their own beside ``build/flow/revb`` (``make eco
+ECO_VARIANT=...``), with scripts outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Added or moved
+     - Setup SS (ps)
+   * - a
+     - fourth attempt's final column
+     - 353
+     - +3.0
+   * - b
+     - a, with the counter cell by cell (carry rippling), x2 drivers
+     - 349
+     - not recorded
+   * - c
+     - b, with the counter's upper part formed from the count alone
+     - 356
+     - +0.5
+   * - d
+     - c, no rebuilt cones in the update's repair (``-skip_remap``)
+     - 337
+     - +4.3
+   * - e
+     - d, the counter's cells left out of the polarity step
+     - 338
+     - +6.2
+   * - f
+     - e, footprint match in the update's repair too
+     - 338 (same layout as e)
+     - +6.2
+   * - g
+     - e, ``base_value`` kept and ``SDFHx3`` for the new flops
+     - 317
+     - +2.8
+   * - h
+     - g, base cells locked in the first setup repair
+     - 306
+     - -28.2
+   * - i
+     - g, with base cells locked and then free in two setup repairs
+     - 317 (same layout as g)
+     - +2.8
+   * - j
+     - g, the fill's 0 put into ``new_fill`` instead of the two registers
+     - 298
+     - -74.9
+   * - k
+     - j, the polarity step trusting no kept net
+     - 299
+     - -71.0
+   * - l
+     - g, the polarity step trusting no kept net
+     - 326
+     - -0.6
+   * - m
+     - g, the update's repair limited to sizing, pin swaps and threshold
+       swaps
+     - 314
+     - -1.3
+   * - n
+     - g, three trial updates, each telling the polarity step which kept
+       nets it had wrongly trusted
+     - 302
+     - -18.9
+   * - o
+     - n, setup margin of 40 ps in the first setup repair
+     - 314
+     - -13.5
+   * - p
+     - n, the gates ahead of ``alloc_req`` and ``job_count`` keeping their
+       synthesized forms
+     - 342
+     - -0.3
+   * - q
+     - g, the request ahead written with the threshold in place of the fit
+       test
+     - 316
+     - -0.5
+   * - r
+     - q, the update's repair limited as in m
+     - 314
+     - -1.5
+   * - s
+     - q, setup margin of 20 ps in the update
+     - 325
+     - -0.3
+   * - t
+     - q, trial updates as in n
+     - 288
+     - -11.5
+   * - u
+     - t, larger sizes after routing for the ends that threshold swaps
+       leave
+     - **290**
+     - **+3.1**
+
+Run u is the ECO of ``make eco``: 283 cells added, 94 removed, 120 resized
+and 7 moved (290 against the limit of 300); no router DRC, setup +3.1 ps at
+SS, hold +30.1 ps at SS and +11.9 ps at FF. The added cells are the 20 new
+flops; 84 in the register file (48 under the counter's own names, 17
+inverters, among them the counter's that the update wrote under its own
+names, and 19 gates of the read path and its select); and 179 in the lanes
+(138 gates, 28 inverters, 6 buffers for slew and 7 for setup). Run g had
+been the ECO before (317).
+
+The lane of run q's patch was proved sequentially equal to the lane of run
+g's patch with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct`` on the
+two patched ``mbr_lane`` modules, the lane-buffer wrapper as a black box):
+8,290 of 8,290 equivalence points proved. The same script with the masked
+threshold changed from 10 to 11 left one point unproved. This check was run
+by hand and is not part of the flow; the flow's own proofs and the bench
+cover the patch as committed.
+
+What the runs show:
+
+* Run j saves 19 cells by letting ``new_fill`` carry the 0, which makes the
+  zero of ``view_fill`` and of the cache entry one gate. It puts the block
+  grant on the path into ``alloc_req`` (through ``next_fill`` and the
+  request ahead, where it is masked, but static timing sees the path) and
+  misses setup by 75 ps. The patch keeps the two zeros.
+* The update does not respond smoothly: the same change can move the count
+  by 10 to 25 cells in either direction (runs l and n against g), because
+  the update's repair and matching start from different placements of the
+  new gates.
+* The worst path of runs a to p is the base append loop, from the
+  allocator's candidates through the lanes' request ahead to ``alloc_req``,
+  where the previous patch added one gate in series (an ``AO32``). Each run
+  that saved cells in the lanes lost slack there, and run g closed it by
+  upsizing 13 base cells, which then moved. The request written with the
+  threshold in the fit test's place (run q) took that gate out of the loop.
+* A polarity step that trusts kept nets found by random words writes a gate
+  and an inverter where the inverting twin alone would do, since a net of
+  the base can look equal to a new function whose difference needs many
+  bits at once. Trial updates that hand their inverters back to the step
+  (runs n and t) saved 14 to 28 cells. On run q's patch the ends that they
+  left short after routing (-11.5 ps at lane clock-gate enables and lane 3's
+  ``alloc_req`` and job registers) took larger sizes in a last routed step
+  (run u), which moved 2 more cells.
+
 Open points
 -----------
 
-* The count misses the limit of 300 by 53. The new counter with its read path
-  takes 16 flops, 71 gates and 34 inverters, the four lanes take 24 to 33
-  gates each, and repair adds 61 buffers and rebuilt cells. The limit needs
-  a revised netlist whose cones end on base nets, not only fewer inverters.
-* Most of the inverters that remain sit in front of gates whose other inputs
-  need the opposite polarity, which no form of a single gate can turn round.
-  The counter reads the ``QN`` of its new flops through inverters, and no
-  scan flop of the library has a ``Q`` output.
-* The layout stage in ``flow/eco.mk`` does not list ``eco/polarity.py`` among
-  its inputs, so a change of the script alone leaves the stage cached. The
-  script belongs in that list.
-* The miss stays listed, now with 353 and the cause above. The ECO database
-  of the last column is the best one, and hand-off goes on from it.
-* No sign-off run of the ECO database was made, and the testbench was not
-  run again on the patched RTL with its two attributes.
+* Revision B meets the limit with 10 instances to spare (run u). The margin
+  is small against the update's spread of 10 to 25 cells between runs, so a
+  later change of the base or the patch may bring the count over 300 again.
+* The counter's read path takes two cells a bit (an inverter for ``Q``,
+  since no scan flop has a ``Q`` output, and the OR into the read data).
+* Setup slack after the ECO is +3.1 ps in the flow, the same margin as the
+  base's loop had before the revision.
