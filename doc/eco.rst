@@ -138,8 +138,10 @@ equivalence job:
    both sides, hinted by the stages of both the base and the revised
    synthesis, with a budget of 3,600 s.
 
-Both ended with exit 0 (equivalent, registers free, mode replace), the
-first in under a minute and the second in about two minutes. ``6_final.v``
+Both ended with exit 0 (equivalent, registers free, mode replace) for the
+final run of the fourth attempt and for run u of the fifth, where they took
+about one and four minutes (``build/equiv/revb-synth`` and
+``build/equiv/revb-layout``). ``6_final.v``
 is the same file as ``5_route.v``. A single proof of the ECO netlist against
 the RTL had ended twice without a verdict in the second attempt (1,751
 registers and clock gates without a partner), so the revised synthesis
