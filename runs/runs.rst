@@ -96,6 +96,17 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - not run
      - 32,659 (after the tree stage)
      - not run; the flow keeps its own tree
+   * - 008
+     - revision B ECO on run 006, fifth attempt
+     - views
+     - +3.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 290 instances added or moved
+     - run ``revb-007``: SIGNOFF PASS, 29 checks (setup +11.6 ps, hold
+       +11.8 ps, IR 1.71% / 1.10%)
    * - revb
      - revision B ECO on run 006, gate forms by polarity
      - views
@@ -105,7 +116,8 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 0
      - 0
      - 353 instances added or moved
-     - see the README for its sign-off run
+     - partial runs ``revb-002`` to ``revb-004`` passed every check that
+       finished (constraint audits not finished); replaced by run 008
    * - revb
      - revision B ECO on run 005
      - views
@@ -125,6 +137,7 @@ quoted above, and the layout checks that it had not reached were run again
 alone as ``base-005``. Earlier, ``base-001`` was stopped the same way. A
 sign-off run needs about 12 GB for its own process and must run alone. Sign-off runs are named by
 their output folder under ``build/signoff`` (run 004: ``base-003``, run 005:
-``base-004``, run 006: ``base-007`` and ``base-009``, revision B: ``revb-001``). Run 007 gives
+``base-004``, run 006: ``base-007`` and ``base-009``, revision B: ``revb-001``,
+run 008: ``revb-007``). Run 007 gives
 its figures at global routing without repair, so its WNS is not comparable
 with the routed runs.
