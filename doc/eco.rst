@@ -48,11 +48,11 @@ update then finds those cones again and copies only the terms that are new.
   behind it instead of into the base read multiplexers.
 
 The testbench knows revision B under ``+revb``. All twelve runs of the bench
-list passed on the patched RTL with ``+revb``, built as the sign-off bench
-check builds them, before the two attributes were added; they were not run
-again, since an attribute changes no simulation. The workload, full, exhaustion and
-evictions runs fail on the same RTL without ``+revb``, which shows that the
-bench sees the change.
+list pass on the patched RTL with ``+revb`` in the sign-off run ``revb-007``
+and again after the held count reads were added to the backpressure run. The
+workload, full, exhaustion and evictions runs failed on the fourth
+attempt's patched RTL without ``+revb``, which shows that the bench sees the
+change; that check was not repeated on the present patch.
 
 ECO steps
 ---------
