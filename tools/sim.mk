@@ -1,7 +1,7 @@
 # SIMULATION
 # The check scripts take the simulator from these templates: {files} is an
 # argument file of sources and {top} the testbench module.
-SIM_RTL = $(SIM) sim --threads 4 --seed 1 -f {files} --top {top}
+SIM_RTL = $(SIM) sim --threads 4 --seed 1 --timescale 1ns/1ps -f {files} --top {top}
 
 # Gate-level runs go without specify blocks, because the cell models' delayed
 # inputs and zero-limit timing checks only add events.
