@@ -167,12 +167,16 @@ single-period paths, since every ``cfg_clk`` edge is a ``clk`` edge. Counters
 add the lanes' pulses of a cycle, saturate at 65,535 and clear with
 ``frame_clear``.
 
-Reset control. ``rst_n`` passes a two-flop synchronizer. From the synchronized
-request, ``drain`` is high, and ``core_rst`` rises when neither
+Reset control. Each reset pin passes a two-flop synchronizer in each clock
+domain. From the synchronized core request, ``drain`` is high and closes
+``ms_ready`` and ``rp_req_ready``, and ``core_rst`` rises when neither
 ``wr_outstanding`` nor ``rd_outstanding`` is high, or 1,024 cycles later. It
-falls with the synchronized request. At power-up the outstanding flags are
-unknown, so the first reset ends through the 1,024-cycle limit, and ``rst_n``
-must be held low for at least 1,030 ``clk`` cycles.
+falls with the synchronized request. When the synchronized configuration
+request is high as well (power-on), ``core_rst`` rises at the next edge and the
+drain timer clears, so no register of the sequence waits on a count that may
+start unknown. The configuration slave does the same with the synchronized
+core request: its reset then acts without waiting for owed responses. The
+AXI4-Lite readies are the grant registers gated by the synchronized request.
 
 Append loop
 -----------

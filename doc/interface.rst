@@ -445,44 +445,104 @@ effect for the next block taken.
 Resets
 ------
 
-``ms_ready`` and ``rp_req_ready`` fall as soon as ``rst_n`` falls, so that no
-meshlet beat or replay request is accepted once the pin is low. The AXI4-Lite
-slave may still accept a transfer at the first and second rising edges of
-``cfg_clk`` after ``cfg_rst_n`` falls, accepts none from the third on, and
-answers every accepted transfer before it resets.
-After a pin rises, the first accepting edge is the third rising edge of the
-domain's clock or later.
+Both reset pins are asynchronous and active low. Each pin enters a two-flop
+synchronizer in each clock domain, and no other logic reads a pin, so a pin
+reaches an output only through those registers. Below, edge 1 is the first
+rising edge of the domain's clock that samples the pin at its new level,
+and the following edges count on from it. A pin that changes within an
+edge's setup and hold window may be sampled one edge later, which moves
+every edge below one cycle later in time. A pin must stay at its new level
+for at least two cycles of its domain's clock. A shorter pulse may be missed.
 
-Core reset (``rst_n`` low) alone, for a pin pulse of any length:
+.. list-table:: Ports after a reset pin falls
+   :header-rows: 1
 
-* The AXI4 master issues no new address from the second rising edge of
-  ``clk`` after the pin falls. A write whose address or data is
-  already valid is finished, and every outstanding B and R response is taken
-  (R data is discarded). Only then does the core logic reset, or 1,024
-  cycles after the pin fell if a response is still missing then. The second
-  case covers the first reset after power-up, when no count can be trusted; a
+   * - Port
+     - Can be high when sampled at
+     - 0 when sampled at
+   * - ``ms_ready``, ``rp_req_ready``
+     - ``clk`` edges 1 and 2 after ``rst_n`` falls
+     - ``clk`` edge 3 and every later edge until the core reset ends
+   * - ``rp_out_valid``
+     - ``clk`` edges 1 and 2
+     - ``clk`` edge 3 and every later edge until the core reset ends
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - ``cfg_clk`` edges 1 and 2 after ``cfg_rst_n`` falls
+     - ``cfg_clk`` edge 3 and every later edge until the slave's reset ends
+
+The logic behind a port is not yet in reset at edges 1 and 2, so a transfer
+taken there is handled as one taken before the pin fell. A meshlet beat is
+then discarded with the rest of the frame when the core resets, and a replay
+request gets no output entry. An AXI4-Lite transfer is answered before the
+slave resets, except in a power-on reset. ``rp_out_valid`` falls without a
+handshake, so the replay consumer must be reset with ``rst_n``, and the
+meshlet source must start again with a header after a core reset, because the
+block takes the first beat after it as a header.
+
+Power-on reset
+~~~~~~~~~~~~~~
+
+Both pins low together is the power-on reset. The ``clk`` domain decides it,
+from its own synchronizers of both pins, and the configuration slave follows
+that decision. It resets every register of the block, from any start state,
+an unknown one included, and waits neither for the drain nor for owed
+responses:
+
+* Counted in ``clk`` edges from when both pins are sampled low, every
+  register on ``clk`` holds its reset value after edge 4, and every register
+  on ``cfg_clk`` after the third ``cfg_clk`` edge. No control output is
+  unknown after that.
+* Outstanding AXI4 transfers are abandoned and owed AXI4-Lite responses are
+  dropped. Both pins may therefore be low together only while the memory and
+  the AXI4-Lite master are idle or in reset, and then for at least 16 cycles
+  of ``clk`` with both clocks running.
+* The pins may rise in any order. While only one is low, the block is in that
+  reset alone, as described below.
+
+A pin may change while the clocks are stopped, but a reset acts only while
+both clocks run. Outputs are unknown from power-up until the power-on reset
+has acted, so neighbours must ignore them until then.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A pulse of ``rst_n`` of two ``clk`` cycles or more while ``cfg_rst_n``
+is high:
+
+* No ``m_axi_awvalid`` or ``m_axi_arvalid`` rises after ``clk`` edge 2, and
+  one that is high is held until its handshake. A write whose address or
+  data is already valid is finished, and every outstanding B and R response
+  is taken (R data is discarded). Only then does the core logic reset, or
+  1,024 cycles after the pin fell if a response is still missing then. A
   memory that answers later than that must be reset with the block.
-* ``rp_out_valid`` falls at the second rising edge of ``clk`` after the pin
-  falls, and stays low until after the reset.
-* Every register on ``clk`` resets: the pool registers, counters and status,
-  every list and the replay cache. ``STATUS`` reads ``CORE_RESET`` set.
-* The AXI4-Lite slave keeps running. Reads return the registers' reset values
-  (``STATUS`` reads ``0x24``, ``ID`` its constant, every other register 0).
-  Writes are answered with SLVERR and change nothing.
+* Every register on ``clk`` resets in one edge: the pool registers, counters
+  and status, every list and the replay cache. The pointer table's records
+  are read only for lists that the frame has started, so they need no reset.
+* The core reset ends at the later of two edges: the third ``clk`` edge after
+  the pin rises, and the edge at which the core logic resets. ``STATUS``
+  reads ``CORE_RESET`` set from edge 2 until it ends. The first edge that can
+  accept a beat or a request is the next one.
+* The AXI4-Lite slave keeps running. While ``CORE_RESET`` is set, reads
+  return the registers' reset values (``STATUS`` reads ``0x24``, ``ID`` its
+  constant, every other register 0), and writes are answered with SLVERR and
+  change nothing.
 
-Configuration reset (``cfg_rst_n`` low) alone:
+Configuration reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A write or read that was accepted gets its response first; the slave then
-  resets and accepts nothing until the pin rises. A response that is not taken
-  within 256 ``cfg_clk`` cycles is dropped, so that a slave that powers up with
-  a response pending still resets.
+A pulse of ``cfg_rst_n`` of two ``cfg_clk`` cycles or more while ``rst_n`` is
+high:
+
+* A write or read that was accepted gets its response first. The slave then
+  resets, even if the pin has risen by then. A response that is not taken
+  within 256 ``cfg_clk`` cycles of edge 2 is dropped, so the AXI4-Lite master
+  must take it by then or be reset with the slave.
+* The slave's reset ends at the third ``cfg_clk`` edge after the pin rises,
+  or at the edge at which the slave resets if a response held it longer.
+  Because a grant follows the valids by one edge, the first edge that can
+  accept a transfer is the second after the end (the fifth after the pin
+  rises at the earliest).
 * The core keeps running, and its registers keep their values.
-
-At power-up ``rst_n`` must be held low for at least 1,030 cycles of ``clk``
-and ``cfg_rst_n`` for at least 260 cycles of ``cfg_clk``, because no count of
-outstanding transfers can be trusted then. Both resets may be asserted in any
-order. The block needs no clock edge while
-a reset is low, but drains and resets only while ``clk`` runs.
 
 Test
 ----

@@ -184,7 +184,7 @@
      job_in.link = alloc_block;
 --- a/rtl/mbr_regs.sv
 +++ b/rtl/mbr_regs.sv
-@@ -38,9 +38,7 @@
+@@ -40,9 +40,7 @@
    input  logic             frame_clear,
    input  logic [LANES-1:0] drop_event,
    input  logic [LANES-1:0] evict_event,
@@ -195,7 +195,7 @@
    input  logic             wr_error_event,
    input  logic             rd_error_event
  );
-@@ -56,6 +54,7 @@
+@@ -58,6 +56,7 @@
    localparam logic [9:0] REG_DROPS = 10'h008;
    localparam logic [9:0] REG_EVICTIONS = 10'h009;
    localparam logic [9:0] REG_AXI_ERRORS = 10'h00A;
@@ -203,7 +203,7 @@
  
    localparam logic [31:0] ID_VALUE = {24'h4D4252, 4'd0, 4'(LANES)};
    localparam logic [7:0] STATUS_IN_RESET = 8'h24;    // RELEASED and CORE_RESET
-@@ -227,9 +226,8 @@
+@@ -242,9 +241,8 @@
    assign pool_base = {pool_base_hi, pool_base_lo, 6'd0};
  
    // EVENT COUNTERS
@@ -215,7 +215,7 @@
  
    logic [LANES-1:0] counter_events [COUNTERS];
    logic [15:0]      counter_value [COUNTERS];
-@@ -237,6 +235,7 @@
+@@ -252,6 +250,7 @@
    assign counter_events[0] = drop_event;
    assign counter_events[1] = evict_event;
    assign counter_events[2] = LANES'({rd_error_event, wr_error_event});
@@ -223,7 +223,7 @@
  
    // The low three bits take the events and the upper thirteen only a carry,
    // so the increment and the saturation test of the upper part start from
-@@ -296,14 +295,23 @@
+@@ -311,14 +310,23 @@
      endcase
    end
  
@@ -234,7 +234,7 @@
      if (read_addr == REG_ID) begin
 -      read_value = ID_VALUE;
 +      base_value = ID_VALUE;
-     end else if (core_rst) begin
+     end else if (drain) begin
 -      read_value = (read_addr == REG_STATUS) ? {24'd0, STATUS_IN_RESET} : '0;
 +      base_value = (read_addr == REG_STATUS) ? {24'd0, STATUS_IN_RESET} : '0;
      end else begin
@@ -246,7 +246,7 @@
 +  // EARLY_CLOSES joins the read data behind the other registers, whose
 +  // select reads it as 0, so that their read paths stay as they are; the
 +  // base read data is kept as a net of its own for that.
-+  assign early_read = read_addr == REG_EARLY_CLOSES && !core_rst;
++  assign early_read = read_addr == REG_EARLY_CLOSES && !drain;
 +  assign read_value = base_value | (early_read ? {16'd0, counter_value[3]} : 32'd0);
 +
  endmodule

@@ -93,14 +93,17 @@ module loris_mbr
   // RESETS
   logic core_rst;
   logic drain;
+  logic power_on;
   logic wr_outstanding;
   logic rd_outstanding;
 
   mbr_reset_ctrl u_reset_ctrl (
     .clk            (clk),
     .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
     .wr_outstanding (wr_outstanding),
     .rd_outstanding (rd_outstanding),
+    .power_on       (power_on),
     .drain          (drain),
     .core_rst       (core_rst)
   );
@@ -121,7 +124,9 @@ module loris_mbr
 
   mbr_regs #(.LANES(LANES)) u_regs (
     .clk               (clk),
+    .drain             (drain),
     .core_rst          (core_rst),
+    .power_on          (power_on),
     .cfg_clk           (cfg_clk),
     .cfg_rst_n         (cfg_rst_n),
     .s_axil_awvalid    (s_axil_awvalid),
@@ -176,11 +181,9 @@ module loris_mbr
     .meshlet       (meshlet)
   );
 
-  // The pin gates the ready at once, so nothing is accepted after the reset
-  // pin falls and before the synchronizer has passed it on. The drain and the
-  // internal reset gate it too, because the pin may already be high again
-  // while they last, and the ingress reads as ready while it is held in reset.
-  assign ms_ready = ms_ready_int & rst_n & ~drain & ~core_rst;
+  // The drain and the internal reset close the port, because the ingress
+  // reads as ready while it is held in reset.
+  assign ms_ready = ms_ready_int & ~drain & ~core_rst;
 
   // FRAME AND FLUSH CONTROL
   logic             pass_allow;
@@ -402,8 +405,7 @@ module loris_mbr
     .m_axi_rlast    (m_axi_rlast)
   );
 
-  // The pin and the internal reset gate the ready, as for ms_ready.
-  assign rp_req_ready = rp_req_ready_int & rst_n & ~drain & ~core_rst;
+  assign rp_req_ready = rp_req_ready_int & ~drain & ~core_rst;
 
   assign m_axi_arlen = 8'd1;
   assign m_axi_arsize = 3'd5;

@@ -3,7 +3,9 @@ module mbr_regs #(
   parameter int LANES = 4
 ) (
   input  logic             clk,
+  input  logic             drain,
   input  logic             core_rst,
+  input  logic             power_on,
   input  logic             cfg_clk,
   input  logic             cfg_rst_n,
 
@@ -70,6 +72,8 @@ module mbr_regs #(
 
   // CONFIGURATION RESET
   logic       cfg_rst_request;
+  logic       cfg_pending;
+  logic       cfg_closing;
   logic       cfg_rst;
   logic [7:0] response_wait;
   logic       response_owed;
@@ -88,34 +92,45 @@ module mbr_regs #(
     .rst   (cfg_rst_request)
   );
 
+  // A pin pulse shorter than an owed response still resets the slave once,
+  // so the request is held until the reset has acted.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst_request) begin
-      if (response_wait != RESPONSE_WAIT) begin
-        response_wait <= response_wait + 8'd1;
-      end
-    end else begin
-      response_wait <= '0;
+      cfg_pending <= 1'b1;
+    end else if (cfg_rst) begin
+      cfg_pending <= 1'b0;
     end
   end
 
-  // An accepted transfer is answered before the slave resets.
+  assign cfg_closing = cfg_rst_request | cfg_pending;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_closing || power_on) begin
+      response_wait <= '0;
+    end else if (response_wait != RESPONSE_WAIT) begin
+      response_wait <= response_wait + 8'd1;
+    end
+  end
+
+  // An accepted transfer is answered before the slave resets, except in a
+  // power-on reset, where what is owed may be unknown.
   assign response_owed = write_req | s_axil_bvalid | s_axil_rvalid;
-  assign cfg_rst = cfg_rst_request & (!response_owed | (response_wait == RESPONSE_WAIT));
+  assign cfg_rst = cfg_closing & (power_on | !response_owed | (response_wait == RESPONSE_WAIT));
 
   // CHANNEL HANDSHAKES
-  // The readies are registered one cycle after the valids are seen, because
-  // the valids arrive late in the cfg_clk period. They are not gated by the
-  // reset pin: the port's 900 ps output budget leaves no time for a pin-to-port
-  // path, so a transfer taken before the synchronized reset is answered first.
+  // The grants are registered one cycle after the valids are seen, because
+  // the valids arrive late in the cfg_clk period. The synchronized request
+  // also closes a grant already given, so no transfer is taken at the edge
+  // where the reset may act.
   assign channel_busy = write_grant | read_grant | write_req | s_axil_bvalid | s_axil_rvalid;
-  assign channel_open = !channel_busy & !cfg_rst_request;
+  assign channel_open = !channel_busy & !cfg_closing;
 
-  assign s_axil_awready = write_grant;
-  assign s_axil_wready = write_grant;
-  assign s_axil_arready = read_grant;
+  assign s_axil_awready = write_grant & !cfg_closing;
+  assign s_axil_wready = write_grant & !cfg_closing;
+  assign s_axil_arready = read_grant & !cfg_closing;
 
-  assign write_accept = write_grant & s_axil_awvalid & s_axil_wvalid;
-  assign read_accept = read_grant & s_axil_arvalid;
+  assign write_accept = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
+  assign read_accept = s_axil_arready & s_axil_arvalid;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
@@ -191,7 +206,7 @@ module mbr_regs #(
 
   always_ff @(posedge clk) begin
     if (write_strobe) begin
-      write_refused <= core_rst;
+      write_refused <= drain;
     end
   end
 
@@ -276,9 +291,9 @@ module mbr_regs #(
   end
 
   // READ SELECT
-  // The cfg_clk read-data register samples the clk registers directly. While
-  // the core is in reset every register reads its reset value, also in the
-  // first reset cycle before the synchronous reset has acted.
+  // The cfg_clk read-data register samples the clk registers directly. From
+  // the start of the drain every register reads its reset value, because the
+  // core reset will clear what the drain leaves.
   logic [31:0] core_value;
 
   always_comb begin
@@ -299,7 +314,7 @@ module mbr_regs #(
   always_comb begin
     if (read_addr == REG_ID) begin
       read_value = ID_VALUE;
-    end else if (core_rst) begin
+    end else if (drain) begin
       read_value = (read_addr == REG_STATUS) ? {24'd0, STATUS_IN_RESET} : '0;
     end else begin
       read_value = core_value;

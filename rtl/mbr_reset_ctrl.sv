@@ -2,8 +2,10 @@
 module mbr_reset_ctrl (
   input  logic clk,
   input  logic rst_n,
+  input  logic cfg_rst_n,
   input  logic wr_outstanding,
   input  logic rd_outstanding,
+  output logic power_on,
   output logic drain,
   output logic core_rst
 );
@@ -14,6 +16,7 @@ module mbr_reset_ctrl (
   localparam logic [9:0] WAIT_LIMIT = 10'd1021;
 
   logic       request;
+  logic       cfg_request;
   logic       pending;
   logic [9:0] wait_count;
   logic       timeout;
@@ -24,6 +27,17 @@ module mbr_reset_ctrl (
     .pin_n (rst_n),
     .rst   (request)
   );
+
+  mbr_reset_sync u_cfg_sync (
+    .clk   (clk),
+    .pin_n (cfg_rst_n),
+    .rst   (cfg_request)
+  );
+
+  // Both pins low is the power-on reset. It resets at once, without the
+  // drain, because no count of outstanding transfers is known at power-up.
+  // The configuration slave takes this decision rather than making its own.
+  assign power_on = request & cfg_request;
 
   // A pin pulse shorter than the drain still resets the core once, so the
   // request is held until the reset has acted.
@@ -40,15 +54,11 @@ module mbr_reset_ctrl (
   // DRAIN TIMEOUT
   assign timeout = wait_count >= WAIT_LIMIT;
 
-  // The drain is tested first, so a synchronizer that has not yet settled
-  // clears the timer instead of holding it unknown.
   always_ff @(posedge clk) begin
-    if (drain) begin
-      if (!timeout) begin
-        wait_count <= wait_count + 10'd1;
-      end
-    end else begin
+    if (!drain || power_on) begin
       wait_count <= '0;
+    end else if (!timeout) begin
+      wait_count <= wait_count + 10'd1;
     end
   end
 
@@ -60,7 +70,7 @@ module mbr_reset_ctrl (
       armed <= 1'b0;
     end else if (armed && !request) begin
       armed <= 1'b0;
-    end else if (timeout || (!wr_outstanding && !rd_outstanding)) begin
+    end else if (power_on || timeout || (!wr_outstanding && !rd_outstanding)) begin
       armed <= 1'b1;
     end
   end
