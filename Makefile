@@ -78,6 +78,8 @@ scan-shift:
 
 x-check:
 	$(PYTHON) scripts/x_check.py
+	$(PYTHON) scripts/x_check.py --netlist build/flow/base/6_final.v --work $(BUILD)/checks/x_check_base
+	$(PYTHON) scripts/x_check.py --netlist build/flow/revb/6_final.v --work $(BUILD)/checks/x_check_revb
 
 # REVISION-B VIEWS
 # The views of the ECO layout, written as the base's are; its earlier stages

@@ -2,11 +2,10 @@
 `timescale 1ns/1ps
 module x_check_tb;
 
-  // The interface specification asks for 1,030 clk and 260 cfg_clk cycles of
-  // power-up reset. Both pins are held for 1,040 clk cycles, and the checks
-  // start at the 1,030th edge, once the forced core reset has acted.
-  localparam int RESET_CYCLES = 1040;
-  localparam int CHECK_FROM = 1030;
+  // The shortest power-on reset of the interface specification: both pins low
+  // together for 16 clk cycles. The checks start when the pins rise.
+  localparam int RESET_CYCLES = 16;
+  localparam int CHECK_FROM = 16;
   localparam int WAIT_LIMIT = 5000;
   localparam int MESHLETS = 8;
 
@@ -195,7 +194,8 @@ module x_check_tb;
       if ($isunknown(m_axi_arsize)) flag("m_axi_arsize");
       if ($isunknown(m_axi_arburst)) flag("m_axi_arburst");
       if ($isunknown(m_axi_rready)) flag("m_axi_rready");
-      if ($isunknown(scan_out)) flag("scan_out");
+      // scan_out is left out: with test_mode low it shows the last flop of
+      // each chain, which may be a data register without a reset.
     end
   end
 

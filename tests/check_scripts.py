@@ -57,6 +57,20 @@ def cut_chain(netlist, chains, target):
     raise MissingInput(f"flop {name.strip()} or its scan input is not in {netlist}")
 
 
+def unknown_flop(netlist, fragment, target):
+    """A copy of a netlist whose first flop named with the fragment loads an
+    unknown value at every edge."""
+    lines = Path(netlist).read_text().splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        if fragment in line and line.lstrip().startswith(("DFF", "SDF")):
+            for offset in range(index, min(index + 8, len(lines))):
+                if ".D(" in lines[offset]:
+                    lines[offset] = re.sub(r"\.D\([^)]*\)", ".D(1'bx)", lines[offset])
+                    Path(target).write_text("".join(lines))
+                    return
+    raise MissingInput(f"no flop {fragment} with a D input in {netlist}")
+
+
 def patched_design(patch, folder):
     """A copy of the work tree's design description and RTL with a test patch applied."""
     need(patch)
@@ -161,6 +175,20 @@ def cases(args, work):
 
     yield ("x_check", "pass", "X CHECK RTL PASS", x_check_good)
     yield ("x_check", "fail", "XCHECK unknown ms_ready", unknown_bad)
+
+    def x_netlist_good():
+        need_variable("SIM_GATES")
+        need(netlist)
+        return [PYTHON, SCRIPTS / "x_check.py", "--netlist", netlist, "--work", work / "x_netlist_good"]
+
+    def x_netlist_bad():
+        need_variable("SIM_GATES")
+        need(netlist)
+        unknown_flop(netlist, "u_reset_ctrl.armed", work / "unknown_armed.v")
+        return [PYTHON, SCRIPTS / "x_check.py", "--netlist", work / "unknown_armed.v", "--work", work / "x_netlist_bad"]
+
+    yield ("x_check", "pass", "X CHECK netlist PASS", x_netlist_good)
+    yield ("x_check", "fail", "X CHECK netlist FAIL", x_netlist_bad)
 
     counter = CASES / "counter_cells" / "counter_logic.v"
     counter_cells = ROOT / "eco" / "counter_cells.py"
