@@ -81,6 +81,8 @@ while {$delays < 24 && $shortfall > $step / 2} {
 puts [format "cfg_clk root: %d delay buffers, mean arrival %.1f ps against clk %.1f ps" \
   $delays [mean_arrival cfg_clk] $core_mean]
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from a register at the mean clock arrival.
 set ::clock_tree_built 1

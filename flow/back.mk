@@ -8,7 +8,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 flow: finish
 
 cts: place
-	$(STAGE) cts --inputs $(RESULTS)/3_place.odb flow/4_cts.tcl $(FLOW_COMMON) \
+	$(STAGE) cts --inputs $(RESULTS)/3_place.odb flow/4_cts.tcl flow/scan_restitch.tcl $(FLOW_COMMON) \
 	  --outputs 4_cts.odb -- \
 	  env IN_DB=$(RESULTS)/3_place.odb OUT_DB=$(RESULTS)/4_cts.odb \
 	  $(PNR_RUN) flow/4_cts.tcl
