@@ -301,12 +301,15 @@ request's list, and those of the following requests, are in the cache and
 Misses. A block that is not in the cache is read from memory with one AXI4
 read of 64 bytes. Up to 4 accepted requests have their lists read ahead of the
 output at once, one AXI4 read ID each. With a read latency of ``L`` cycles from
-the address handshake to the first data beat, a list of full entries keeps one
-output a cycle in steady state for ``L`` up to 12, after the first block, as
-long as each of its blocks but the last holds 15 entries. The next block's
-address is known only once a block's link has arrived, so a block with fewer
-entries (closed by a flush or an eviction, or early in revision B, which
-leaves 13) is followed by a few cycles without output at ``L`` = 12.
+the address handshake to the first data beat, and the second beat in the
+cycle after the first, a list of full entries keeps one output a cycle in
+steady state for ``L`` up to 12, after the first block, as long as each of its
+blocks but the last holds 15 entries. The next block's address is known only
+once a block's link has arrived in the second beat, so a second beat that
+comes later (behind beats of other reads) delays the output by as many
+cycles, and a block with fewer entries (closed by a flush or an eviction, or
+early in revision B, which leaves 13) is followed by a few cycles without
+output at ``L`` = 12.
 
 An R response other than OKAY ends the request: the entries before the failed
 block are given as usual, followed by one output with ``rp_out_empty`` and

@@ -518,12 +518,14 @@ module mbr_replay
   // A fetcher miss that no read in flight will answer sends the request's own
   // walker back to the missing block. The fetcher takes that block straight
   // from the read data, so a conflict in the cache never stalls it for good.
+  // A read whose first beat has passed still answers a fetcher that took
+  // that beat, because its second beat is yet to come.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic same;
       same = walker_block[slot] == fetch_block;
       covered[slot] = same & (walker_state[slot][S_WANT]
-                    | ((walker_state[slot][S_ISSUED] | walker_state[slot][S_FILL]) & ~walker_first_done[slot]));
+                    | ((walker_state[slot][S_ISSUED] | walker_state[slot][S_FILL]) & (~walker_first_done[slot] | got_low)));
     end
   end
 
