@@ -72,7 +72,7 @@ ci:
 # OWN CHECKS
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
-.PHONY: scan-shift x-check
+.PHONY: scan-shift x-check bench-sim
 scan-shift:
 	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_NETLIST) $(RESULTS)/reports/scan_chains.txt
 
@@ -80,6 +80,11 @@ x-check:
 	$(PYTHON) scripts/x_check.py
 	$(PYTHON) scripts/x_check.py --netlist build/flow/base/6_final.v --work $(BUILD)/checks/x_check_base
 	$(PYTHON) scripts/x_check.py --netlist build/flow/revb/6_final.v --work $(BUILD)/checks/x_check_revb
+
+# Every bench run on both revisions under the simulator of the own checks.
+bench-sim:
+	$(PYTHON) scripts/bench_sim.py
+	$(PYTHON) scripts/bench_sim.py --revb
 
 # REVISION-B VIEWS
 # The views of the ECO layout, written as the base's are; its earlier stages
@@ -108,4 +113,5 @@ own-checks:
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift SCAN_NETLIST=build/flow/revb/6_final.v RESULTS=build/flow/revb
 	$(MAKE) x-check
+	$(MAKE) bench-sim
 	$(PYTHON) tests/check_scripts.py

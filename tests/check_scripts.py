@@ -204,6 +204,24 @@ def cases(args, work):
     yield ("counter_cells", "pass", "every register input is unchanged", counter_good)
     yield ("counter_cells", "fail", "counter_cells: count", counter_bad)
 
+    bench_sim = SCRIPTS / "bench_sim.py"
+
+    def bench_good():
+        need_variable("SIM_RTL")
+        return [PYTHON, bench_sim, "--work", work / "bench_good"]
+
+    def bench_bad():
+        need_variable("SIM_RTL")
+        import json
+        folder = patched_design(CASES / "bench_sim" / "no_fast_step.patch", work / "bench_bad" / "design")
+        description = json.loads((folder / "design.json").read_text())
+        description["files"] = [str(folder / name) if name.startswith("rtl/") else name for name in description["files"]]
+        (folder / "design.json").write_text(json.dumps(description))
+        return [PYTHON, bench_sim, "--design", folder / "design.json", "--work", work / "bench_bad" / "run"]
+
+    yield ("bench_sim", "pass", "BENCH RTL PASS", bench_good)
+    yield ("bench_sim", "fail", "after the previous entry of a full list", bench_bad)
+
     trace_match = ROOT / "tests" / "trace_match.py"
 
     def trace_bad():
