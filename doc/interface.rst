@@ -512,8 +512,9 @@ Core reset alone
 A pulse of ``rst_n`` of two ``clk`` cycles or more while ``cfg_rst_n``
 is high:
 
-* No ``m_axi_awvalid`` or ``m_axi_arvalid`` rises after ``clk`` edge 2, and
-  one that is high is held until its handshake. A write whose address or
+* A new ``m_axi_awvalid`` or ``m_axi_arvalid`` can be sampled high at ``clk``
+  edge 3 at the latest (its address was taken at edge 2), and none is raised
+  later. One that is high is held until its handshake. A write whose address or
   data is already valid is finished, and every outstanding B and R response
   is taken (R data is discarded). Only then does the core logic reset, or
   1,024 cycles after the pin fell if a response is still missing then. A
@@ -521,10 +522,13 @@ is high:
 * Every register on ``clk`` resets in one edge: the pool registers, counters
   and status, every list and the replay cache. The pointer table's records
   are read only for lists that the frame has started, so they need no reset.
-* The core reset ends at the later of two edges: the third ``clk`` edge after
-  the pin rises, and the edge at which the core logic resets. ``STATUS``
-  reads ``CORE_RESET`` set from edge 2 until it ends. The first edge that can
-  accept a beat or a request is the next one.
+* The core logic resets at the second edge after the drain's last B or R
+  handshake (or after the 1,024 cycles). The core reset ends at the later
+  of that edge and the third ``clk`` edge after the pin rises. ``STATUS``
+  reads ``CORE_RESET`` set from edge 2 until it ends. The first edge that
+  can accept a meshlet beat is the next one, so the fourth after the pin
+  rises at the earliest. Replay requests wait for the first flush, as after
+  any reset.
 * The AXI4-Lite slave keeps running. While ``CORE_RESET`` is set, reads
   return the registers' reset values (``STATUS`` reads ``0x24``, ``ID`` its
   constant, every other register 0), and writes are answered with SLVERR and
