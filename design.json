@@ -31,7 +31,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=full", "+test=latency", "+test=evictions", "+test=exhaustion", "+test=errors", "+test=backpressure", "+test=frame_hold", "+test=core_reset", "+test=core_pulse", "+test=cfg_reset", "+test=backpressure +seed=2", "+test=core_phases", "+test=cfg_phases", "+test=power_on +first_pin=rst_n", "+test=power_on +first_pin=cfg_rst_n"]
+    "plusargs": ["+test=workload", "+test=full", "+test=latency", "+test=latency_interleave", "+test=evictions", "+test=exhaustion", "+test=errors", "+test=backpressure", "+test=frame_hold", "+test=core_reset", "+test=cfg_reset", "+test=power_on"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mbr_model.py",
