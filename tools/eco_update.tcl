@@ -42,10 +42,12 @@ for {set round 1} {$round <= 3} {incr round} {
 # NETLIST CHANGE
 # The routed design takes on the revised netlist. Cells that still serve keep
 # their places and wires, and the new ones are placed, repaired and globally
-# routed. Setup repair sizes cells and swaps pins, but moves no cell, adds no
-# buffer, copies no gate and rebuilds no cone of logic, since every added
-# cell counts against the limit (rebuilt cones had added 39 cells in the
-# lanes, and they rebuilt the hand-built counter too).
-update_layout -setup_margin 2 \
-  -repair_args {-skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_remap} \
+# routed. The update is timed on extracted wires, as the base layout was
+# last. Setup repair only sizes cells, swaps pins and thresholds: it moves no
+# cell, adds no buffer, copies no gate and rebuilds no cone of logic, since
+# every added cell counts against the limit (rebuilt cones had added 39 cells
+# in the lanes and rebuilt the hand-built counter, and the skip options alone
+# still let it insert 7 buffers).
+update_layout -setup_margin 2 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -repair_args {-sequence {size swap vt_swap} -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_remap} \
   $eco_netlist
