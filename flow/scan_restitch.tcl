@@ -35,18 +35,29 @@ proc scan_loads {net} {
   return $found
 }
 
-# The load on a net that leads to a scan output port, directly or through
-# buffers: the port itself or the first buffer's input.
-proc output_load {net index} {
-  foreach port [$net getBTerms] {
-    if {[$port getName] eq "scan_out\[$index\]"} { return $port }
+# The pin that takes a chain's last bit to its scan output: the input of the
+# port's buffer, or the port itself. A cell nearer the flop may be shared
+# with the logic, so it must keep its input.
+proc output_pin {block index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set driver [driver_inst [$port getNet]]
+  if {$driver ne "" && [is_buffer $driver]} {
+    return [$driver findITerm A]
   }
+  return $port
+}
+
+# Whether a net reaches a pin, directly or through buffers.
+proc reaches {net target} {
   foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
+    if {$pin eq $target} { return 1 }
     set inst [$pin getInst]
-    if {[is_buffer $inst] && [output_load [[$inst findITerm Y] getNet] $index] ne ""} { return $pin }
+    if {[$pin isInputSignal] && [is_buffer $inst] && [reaches [[$inst findITerm Y] getNet] $target]} { return 1 }
   }
-  return ""
+  foreach port [$net getBTerms] {
+    if {$port eq $target} { return 1 }
+  }
+  return 0
 }
 
 # The leaf net of a flop and the branch above it, through a clock gate.
@@ -119,8 +130,10 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     if {[llength $next] != 1} { error "scan restitch: [$flop getName] feeds [llength $next] scan inputs" }
     set pin [lindex $next 0]
   }
-  set tail [output_load [[[lindex $flops end] findITerm QN] getNet] $index]
-  if {$tail eq ""} { error "scan restitch: chain $index does not end at scan_out\[$index\]" }
+  set tail [output_pin $block $index]
+  if {![reaches [[[lindex $flops end] findITerm QN] getNet] $tail]} {
+    error "scan restitch: chain $index does not end at scan_out\[$index\]"
+  }
   lappend chains [list $head_net $flops $tail]
 }
 
@@ -162,6 +175,9 @@ foreach chain $chains {
       incr count
     }
   }
+  set old [$tail getNet]
+  set driver [driver_inst $old]
+  if {$driver ne "" && [is_buffer $driver]} { lappend old_buffers $driver }
   $tail disconnect
   $tail connect $previous
   puts "scan chain $index: $count flops restitched"
