@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import os
 import re
 import sys
 
@@ -84,8 +83,6 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"),
-                        help="platform folder with the cells' Liberty, for the comparison of data inputs")
     args = parser.parse_args()
 
     base = Netlist(args.base)
@@ -165,31 +162,6 @@ def main():
         if name.lstrip("\\").startswith(CHANGED_MODULES):
             continue
         kept.add(name)
-
-    # REGISTERS THAT THE CHANGE LEAVES AS THEY WERE
-    # In the lanes and the register file, a register whose data input carries
-    # the same value as in the base, on random words of every register and
-    # port, takes the base cone as well. Synthesis maps these modules anew
-    # after a small change elsewhere, and the update would copy such a cone
-    # gate by gate. The proof of the ECO netlist against the revised
-    # synthesis stands behind the choice.
-    if not args.platform:
-        sys.exit("graft: no platform folder for the cell functions (PLATFORM_DIR)")
-    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-    import polarity
-    library = polarity.Library(args.platform)
-    base_values = polarity.simulate(base, library)
-    new_values = polarity.simulate(new, library)
-    unchanged = 0
-    for name, (master, pins) in new.cells.items():
-        if not master.startswith(("DFF", "SDF")) or name not in base.cells or name in kept:
-            continue
-        base_data = base.cells[name][1]["D"][0]
-        new_data = pins["D"][0]
-        word = base_values.get(base_data)
-        if word is not None and word == new_values.get(new_data):
-            kept.add(name)
-            unchanged += 1
     for flops in grafts.values():
         kept -= flops
 
@@ -291,8 +263,7 @@ def main():
         stream.write(text)
     flop_count = sum(len(flops) for flops in grafts.values())
     print(f"graft: {registers_renamed} registers and {len(renames) - registers_renamed} clock gates renamed, {len(grafts)} clock gates for {flop_count} registers, "
-          f"{len(kept)} registers outside the change or unchanged ({unchanged} in the changed modules), "
-          f"{len(copied)} cells copied")
+          f"{len(kept)} registers outside the change, {len(copied)} cells copied")
 
 
 if __name__ == "__main__":
