@@ -31,10 +31,10 @@ set eco_results $::env(RESULTS)
 set eco_netlist $eco_results/2_eco_polarity.v
 eco_trial $::env(ECO_NETLIST) $eco_results/eco_trial_added.txt $eco_results/eco_trial.v
 set eco_distrust {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   exec python3 eco/polarity.py $eco_results/eco_trial.v --added $eco_results/eco_trial_added.txt \
     {*}$eco_distrust --out $eco_netlist >@ stdout 2>@ stderr
-  if {$round == 3} break
+  if {$round == 4} break
   eco_trial $eco_netlist $eco_results/eco_trial${round}_added.txt $eco_results/eco_trial$round.v
   lappend eco_distrust --distrust $eco_results/eco_trial$round.v --distrust-added $eco_results/eco_trial${round}_added.txt
 }
