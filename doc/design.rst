@@ -281,8 +281,12 @@ Flow
 
 Each stage is a Tcl script that reads the previous checkpoint and writes its
 own: synthesis, floorplan with the scan swap and the supply grid, placement
-with the scan stitch, clock tree with timing repair, routing, finishing (fill,
-GDS merge, final netlist and picture) and the hand-off views. The Makefile
+with the scan stitch, clock tree with the scan chains restitched by clock
+leaf and timing repair, routing, finishing (fill, GDS merge, final netlist
+and picture) and the hand-off views. The chains are first stitched by
+position, so that placement sees their wires, and restitched once the tree
+exists, so that a chain hop mostly joins two flops on one leaf and needs no
+hold buffer against the clock derate. The Makefile
 runs them and keys each stage by the content of its inputs, so a checkout
 with unchanged inputs reuses the cached results. The tools that run each step
 are listed in ``tools/README.rst``.

@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed once before design work, against the requirements and
-the plan alone. Each finding below has the case that failed, its severity, the
+the plan alone, and the reset section of the specification again when the
+reset architecture changed (DR-23), against the requirements and that
+section alone. Each finding below has the case that failed, its severity, the
 fix that the plan now carries, and the test or run that covers it. Where the
 cover is not in place yet, the row says so.
 
@@ -61,8 +63,8 @@ cover is not in place yet, the row says so.
      - The core drains before its internal reset acts: no new addresses, W
        beats of accepted writes sent, B and R taken. The AXI4-Lite slave
        finishes an accepted response first.
-     - Bench runs ``test=core_reset``, ``test=core_pulse`` and
-       ``test=cfg_reset`` (memory model and protocol checker not reset).
+     - Bench runs ``test=core_reset`` (its long, short-pulse and phase parts)
+       and ``test=cfg_reset`` (memory model and protocol checker not reset).
    * - DR-05
      - Tile T is evicted with a link to pre-allocated block P, a flush
        follows, the replay of T prefetches P from memory, T is appended into
@@ -78,14 +80,14 @@ cover is not in place yet, the row says so.
        a registered ready, handshakes at the next three edges complete (5.4 ns
        for ``cfg_rst_n``).
      - high
-     - The ``rst_n`` pin gates ``ms_ready`` and ``rp_req_ready`` at once,
-       with a bounded pin-to-port delay. The AXI4-Lite readies are not gated:
-       with 900 ps of the port's output budget and a 900.9 ps bound on an
-       asynchronous path, a pin-to-port path cannot be timed, so a transfer
-       taken in the two ``cfg_clk`` edges before the synchronized reset is
-       answered first, as the specification states.
-     - Bench runs ``test=core_reset`` and ``test=cfg_reset`` (pin asserted at
-       a random phase with every valid held high).
+     - The specification states the edges: the readies of each port may be
+       high at edges 1 and 2 after the pin falls and are low from edge 3, and
+       a transfer taken at edges 1 and 2 is handled as one taken before the
+       pin fell (discarded by the core reset, or answered before the
+       configuration slave resets). The pin no longer gates a ready directly
+       (DR-17).
+     - Bench runs ``test=core_reset`` and ``test=cfg_reset`` (pins falling at
+       four phases against the clocks in mid-traffic on every interface).
    * - DR-07
      - Revision B was counted at 16 flops and 100 to 150 gates. With the
        0-to-4 event adder, changes in four lanes, repeaters, hold cells and
@@ -166,12 +168,14 @@ checked against the design as built.
        answer, and the core never resets. The configuration slave can hang
        the same way on a response flop that starts at 1.
      - high
-     - The drain ends after 1,024 ``clk`` cycles even with counts left, and
-       the configuration slave drops an untaken response after 256
-       ``cfg_clk`` cycles. The specification states both power-up lengths.
+     - Both pins low together is the power-on reset (DR-19). A core reset
+       alone still ends after 1,024 ``clk`` cycles with counts left, and the
+       configuration slave drops an untaken response after 256 ``cfg_clk``
+       cycles.
      - Gate-level simulation in sign-off from three random starts and from
-       all ones, every run; the power-up reset of every bench run uses the
-       stated minimum lengths.
+       all ones; the four-state netlist check (``make x-check``); bench run
+       ``test=power_on``. The 1,024- and 256-cycle limits are not reached by
+       any bench run.
    * - DR-14
      - After a flush, requests for tiles A and T are accepted and A's output
        is held; a further meshlet appends to T, T's count rises, and the
@@ -201,20 +205,21 @@ checked against the design as built.
      - high
      - The reset request is held until the drain and the internal reset are
        done, and the readies stay low for that whole time.
-     - Bench run ``test=core_pulse`` (found this fault in the RTL before the
-       fix).
+     - The short-pulse part of bench run ``test=core_reset`` (found this
+       fault in the RTL before the fix, when it was a run of its own).
    * - DR-17
      - The raw ``rst_n`` pin gates ``ms_ready`` and ``rp_req_ready`` through
        logic, so a pin that falls inside a neighbour's setup window changes
        the ready asynchronously and can leave the neighbour metastable.
      - medium
-     - Not fixed: the plan gates the readies by the pin so that no transfer
-       is taken after the pin falls (DR-06), and the pin-to-port paths are
-       bounded in the constraints. Taking the readies from the synchronized
-       reset instead would let two more edges accept transfers. Open, and
-       listed for the integration, which must assert ``rst_n`` away from the
-       neighbours' sampling edge or accept the risk.
-     - Not covered: no simulation shows metastability.
+     - The readies are closed by the drain, which comes from the
+       synchronizer, so the pin reaches no port except through registers,
+       and the pin-to-port bound in the constraints is gone. The logic behind
+       a port is not in reset at the two edges that the synchronizer adds, so
+       a transfer taken there is handled as one taken earlier.
+     - Bench runs ``test=core_reset`` (a check that no output moves while a
+       pin changes between edges; it fails on the RTL before the change) and
+       the sign-off crossing check.
    * - DR-18
      - 65,537 meshlets in one tile wrap a 16-bit count, and the replay, which
        ends by count, drops almost the whole list without an error.
@@ -229,3 +234,73 @@ checked against the design as built.
        the fetcher still needed, and took its fast step ahead of the fetcher's
        call back until the list's end. A walker called back in the cycle
        before now takes no fast step.
+
+   * - DR-19
+     - Four-state simulation of the routed netlist from an all-unknown start:
+       the drain timer and the outstanding counts start unknown, so the core
+       reset never resolves, and neither does the configuration slave's
+       owed-response wait. 120,618 unknown control outputs and no traffic in
+       the netlist check of the earlier revision-B layout.
+     - high
+     - Both pins low together is the power-on reset, decided in the ``clk``
+       domain from a synchronizer of each pin: the core resets at once and
+       clears the drain timer, and the configuration slave resets without
+       waiting for owed responses. The specification gives the sequence
+       (both pins low for 16 ``clk`` cycles with both clocks running).
+     - ``make x-check`` on the RTL and on the routed netlist of each
+       revision, in ``make own-checks``; its self-test fails on a netlist
+       whose drain flop loads an unknown value. Bench run ``test=power_on``.
+   * - DR-20
+     - ``cfg_rst_n`` falls; the write grant, registered at ``cfg_clk`` edge 2
+       while the synchronized request was still low, holds ``AWREADY`` and
+       ``WREADY`` high at edge 3, where the slave resets. The master sees its
+       write taken, and no response ever comes.
+     - high
+     - The AXI4-Lite readies are the grant registers gated by the
+       synchronized request, so no transfer is taken from edge 3.
+     - Bench run ``test=cfg_reset`` (write offered at edges 1, 2 and 3); it
+       fails on the RTL before the change.
+   * - DR-21
+     - A ``cfg_rst_n`` pulse of two ``cfg_clk`` cycles while a read response
+       waits on ``RREADY``: the synchronized request falls before the
+       response is taken, and the slave never resets.
+     - medium
+     - The request is held until the slave has reset, as the core's is.
+     - Bench run ``test=cfg_reset``; it fails on the RTL before the change.
+   * - DR-22
+     - A write during the core's drain (``STATUS.CORE_RESET`` already set) is
+       answered OKAY, and the core reset then clears what it wrote.
+     - medium
+     - From the start of the drain, writes are answered SLVERR and change
+       nothing, and reads return the reset values.
+     - Bench run ``test=core_reset``; it fails on the RTL before the change.
+   * - DR-23
+     - Review of the reset section of the specification: edge counts open to
+       two readings, no minimum pulse, the end of a reset undefined where the
+       drain outlasts the pin, overlapping resets and the power-on length
+       undecided, ``rp_out_valid`` withdrawn without a rule for the consumer,
+       the meshlet source's restart after a reset unstated, and stopped
+       clocks contradicting the power-on length.
+     - medium
+     - The section states every port in sampled edges, a pulse of two cycles
+       of the domain's clock at least, the end of each reset and the first
+       edge that can accept, both pins low together as the power-on reset
+       only with the memory and the AXI4-Lite master idle or in reset, and
+       the rules for the replay consumer and the meshlet source.
+     - Bench runs ``test=core_reset``, ``test=cfg_reset`` and
+       ``test=power_on``, each checking the first accepting edge exactly.
+   * - DR-24
+     - ``latency`` run under the four-state simulator: a full list of 15-entry
+       blocks shows gaps of 6 and 2 cycles. The fetcher had taken a block's
+       first beat and waited for the second, which the walker's read was
+       still to deliver, yet sent the walker back to the block; the walker
+       lost its fast step and read the block again.
+     - medium
+     - A read in flight answers a fetcher that has taken its first beat. The
+       specification also states the condition that the rate always needed,
+       the second beat in the cycle after the first, since the link arrives
+       in it.
+     - Bench runs ``test=latency`` (both beats on time, no gap allowed) and
+       ``test=latency_interleave`` (second beats up to 3 cycles late, which
+       may delay the output by their own lateness and no more; it fails on
+       20 of 24 seeds with the replay before the fix).

@@ -97,12 +97,13 @@ ECO steps
    The counter's own cells keep their forms, and a new gate that drives 16
    or more pins takes its x2 size. A trial update of that answer shows the
    inverters that the update still adds where the step took a kept net for
-   a polarity; the step runs again without trusting those, three times in
+   a polarity; the step runs again without trusting those, four times in
    all.
 #. Every base cell is locked while the routed design takes on the rewritten
-   netlist, so that legalization places only the new cells. Repair of the
-   new cells sizes them and swaps pins, but adds no buffer for setup, moves
-   no cell, copies no gate and rebuilds no cone of logic.
+   netlist, so that legalization places only the new cells. The update is
+   timed on extracted wires. Repair of the new cells only sizes them and
+   swaps pins and thresholds: it adds no buffer for setup, moves no cell,
+   copies no gate and rebuilds no cone of logic.
 #. The paths that are still late are mended by a second setup repair that
    may change base cells too, but only to cells of the same footprint
    (threshold swaps), with a margin of 20 ps on the estimated wires. That
@@ -675,13 +676,118 @@ What the runs show:
   ``alloc_req`` and job registers) took larger sizes in a last routed step
   (run u), which moved 2 more cells.
 
+Sixth attempt, on the base of run 009
+-------------------------------------
+
+The base was rebuilt with the reset closure, the replay walker fix and the
+scan chains restitched after the clock tree (run 009). The patch changed only
+where the base change required it: the read view of the register file is
+now keyed on ``drain`` instead of ``core_rst``, in the base read select and
+in the new counter's read. Counts are from ``reports/eco_count.txt``, slacks
+from ``reports/5_route.summary`` (SS setup, FF hold).
+
+The first runs went on a base whose restitch had moved a logic inverter at
+some chain ends (found by sign-off run ``base-010``, see run 009). Their
+layouts are void, and they are listed because they decided the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Added or moved
+   * - 1
+     - fifth attempt's flow on a base with the first reset change only
+     - 294 (283 added, 11 moved)
+   * - 2
+     - same flow with the replay fix in the base
+     - 342 (326 added, 16 moved)
+   * - 3
+     - the update timed on extracted wires
+     - 332 (326 added, 6 moved)
+   * - 4
+     - a last slew repair in the base's route stage
+     - no change: the base had no slew miss left
+   * - 5
+     - repair outside the update with unchanged nets held
+     - 2,815: the repair worked on the whole design; dropped
+   * - 6
+     - base nets that the update's slew repair buffered, held in a second
+       update
+     - 332: none qualified, since every such net had gained a load of a new
+       gate
+   * - 7
+     - lane and register-file registers whose data input carries the same
+       random words as the base's take the base cone
+     - 312 (299 added, 13 moved)
+   * - 8
+     - 7, and internal nets of the changed cones that equal a base net read
+       it
+     - 402; dropped
+   * - 9
+     - 7, with only words of at least 64 ones and zeros compared
+     - 351; dropped
+   * - 10
+     - 7, and the update's setup repair by sizes and swaps only
+     - 300 (292 added, 8 moved)
+
+Run 10's layout proof ended without a verdict, which showed that the random
+words of run 7 were not enough. On the corrected base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Added or moved
+     - Setup, hold (ps)
+   * - 11
+     - run 10's flow, the random words drawn with ones at several rates
+     - 357 (327 added, 30 moved); layout proof without a verdict, and a
+       register-by-register proof found 30 next-state bits that differ
+       (``view_fill``, ``job_count``): the lane registers' grafting was
+       dropped
+     - +4.9
+   * - 12
+     - the fifth attempt's grafting, the update timed on extracted wires and
+       its setup repair by sizes and swaps only
+     - 305 (294 added, 11 moved); both proofs exit 0
+     - +10.1, +13.9
+   * - 13
+     - 12, and a fourth polarity round
+     - **303 (289 added, 14 moved)**
+     - **+6.5, +13.9**
+   * - 14
+     - 13, and a fifth polarity round
+     - 306 (291 added, 15 moved)
+     - +11.5, +13.9
+   * - 15
+     - 13, and setup repair of the update within each cell's footprint
+     - 303, the same layout: the 14 moved cells do not come from sizing
+     -
+   * - 16
+     - 13, and ``SDFHx4`` for the new flops
+     - 516 (205 moved by the larger flops)
+     - +9.4
+
+Run 13 is the ECO of ``make eco``: 289 cells added, 71 removed, 94 resized
+and 14 moved, no router DRC. Of the added cells, 147 are new gates of the
+revised cones, 51 inverters where a new gate reads the inverse of a kept
+net, 48 counter cells, 20 new flops, 24 slew buffers and 4 others. Ten of
+the 24 slew buffers sit on base nets that gained a load of a new gate (weak
+base inverters and full-adder outputs), six on the new counter's outputs and
+the rest on new gates' outputs. The base synthesis after the RTL change maps
+the lanes differently (1,080 more cells in all), and the revised synthesis
+lands on fewer of the base's cells: run 2 against run 1 added 38 more cells
+next to lane registers and 15 more next to register-file registers.
+
 Open points
 -----------
 
-* Revision B meets the limit with 10 instances to spare (run u). The margin
-  is small against the update's spread of 10 to 25 cells between runs, so a
-  later change of the base or the patch may bring the count over 300 again.
+* Revision B adds or moves 303 instances on the rebuilt base, 3 over the
+  limit of 300 (sixth attempt, run 13), and is listed in ``signoff/pending``.
+  The fifth attempt met it with 290 on the earlier base, and six different
+  changes on the rebuilt one reached 303 at best. The update's spread
+  between runs is 3 to 25 cells for small changes.
 * The counter's read path takes two cells a bit (an inverter for ``Q``,
   since no scan flop has a ``Q`` output, and the OR into the read data).
-* Setup slack after the ECO is +3.1 ps in the flow, the same margin as the
-  base's loop had before the revision.

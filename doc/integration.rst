@@ -23,8 +23,30 @@ Clocks
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized
-inside. Either may be asserted alone. A core reset first lets the AXI4 master
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each enters
+a two-flop synchronizer in each clock domain; no pin reaches a port except
+through registers. The interface specification gives every edge. What the GPU
+top must provide:
+
+* Power-on: both pins low together for at least 16 ``clk`` cycles with both
+  clocks running, with the memory fabric and the AXI4-Lite master idle or in
+  reset, since outstanding transfers are abandoned. The pins may rise in
+  either order. Outputs are unknown until the power-on reset has acted, so
+  the neighbours must ignore them until then.
+* Both pins low together at any other time is a power-on reset too, with the
+  same condition on the fabric and the master.
+* Each pin alone: at least two cycles of its clock. A core reset first lets
+  the AXI4 master finish what it has started, so the memory fabric must keep
+  answering while ``rst_n`` is low, or be reset with the block (the drain
+  ends after 1,024 cycles). The AXI4-Lite master must take an owed response
+  within 256 ``cfg_clk`` cycles or be reset with the slave.
+* The replay consumer must be reset with ``rst_n``, since ``rp_out_valid``
+  falls at a core reset without a handshake, and the meshlet source must
+  start again with a header.
+* The readies of a port can still be high at the first two edges after its
+  pin falls; a transfer taken there is handled as one taken before.
+
+AXI4 master
 finish what it has started, so the memory fabric must keep answering while
 ``rst_n`` is low. The fabric may be reset with the block, in which case the
 drain ends after 1,024 cycles.
