@@ -204,6 +204,23 @@ def cases(args, work):
     yield ("counter_cells", "pass", "every register input is unchanged", counter_good)
     yield ("counter_cells", "fail", "counter_cells: count", counter_bad)
 
+    final_def = results / "6_final.def"
+    synthesized = results / "1_synth.v"
+
+    def classes_good():
+        need(final_def, synthesized)
+        return [PYTHON, SCRIPTS / "cell_classes.py", final_def, "--synth", synthesized]
+
+    def classes_bad():
+        need(final_def)
+        cut = work / "cut_final.def"
+        with open(final_def, "rb") as source, open(cut, "wb") as target:
+            target.write(source.read(final_def.stat().st_size // 2))
+        return [PYTHON, SCRIPTS / "cell_classes.py", cut]
+
+    yield ("cell_classes", "pass", "status PLACED", classes_good)
+    yield ("cell_classes", "fail", "the file is cut short", classes_bad)
+
     bench_sim = SCRIPTS / "bench_sim.py"
 
     def bench_good():
