@@ -1,0 +1,54 @@
+Run 010: revision B on the rebuilt base
+=======================================
+
+Revision B was applied again with ``make eco`` on the routed base of run
+009. The patch changed only where the base change required it (the register
+file's read view keyed on ``drain``). Every run of this sixth attempt, with
+its count and slack, is in the ECO notes (Revision B ECO, section Sixth
+attempt); this record gives the outcome.
+
+The fifth attempt's flow gave 294 instances added or moved on a base with
+the first reset change alone, and 342 once the replay fix was in the base
+too. The base synthesis after that change maps the lanes differently (1,080
+more cells in all), and the revised synthesis lands on fewer of the base's
+cells: 38 more added cells next to lane registers and 15 more next to
+register-file registers. Three changes to the update were kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Added or moved
+     - Setup SS, hold FF (ps)
+   * - Fifth attempt's flow, rebuilt base (before the chain-end fix)
+     - 342 (326 added, 16 moved)
+     - not kept
+   * - Update timed on extracted wires, setup repair by sizes and swaps
+       only, on the corrected base
+     - 305 (294 added, 11 moved)
+     - +10.1, +13.9
+   * - A fourth polarity round
+     - **303 (289 added, 14 moved)**
+     - **+6.5, +13.9**
+
+A grafting of lane registers whose data input matched the base's on random
+words reached 300, but its layout proof ended without a verdict, and a
+register-by-register proof then found 30 next-state bits that differ
+(``view_fill`` and ``job_count``, which the revision changes behind a wide
+condition that random words almost never meet). It was dropped. The count
+stays 3 over the limit and is listed in ``signoff/pending``.
+
+Both proofs of ``make eco-equiv`` end with exit 0 on the kept layout::
+
+    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; ...
+
+The first proves the revised synthesis against the patched RTL, the second
+the ECO netlist against the revised synthesis. The four-state netlist check
+passes on the ECO netlist, and the netlist of the revision-B layout of the
+earlier RTL fails it (run 009).
+
+Sign-off
+--------
+
+No whole sign-off run was made on this layout before the machine was
+replaced. The layout is rebuilt from committed inputs and signed off again.
