@@ -59,7 +59,7 @@ eco-netlist: eco-synth place
 	    $(PYTHON) eco/counter_cells.py $(ECO_RESULTS)/2_eco_scan.v --out $(ECO_RESULTS)/2_eco.v'
 
 eco-layout: eco-netlist route
-	$(ECO_STAGE) route --inputs $(ECO_START) $(ECO_RESULTS)/2_eco.v $(ECO_SCRIPT) eco/polarity.py eco/graft_gates.py $(ECO_HOOK) $(FLOW_COMMON) \
+	$(ECO_STAGE) route --inputs $(ECO_START) $(ECO_RESULTS)/2_eco.v $(ECO_SCRIPT) eco/polarity.py eco/graft_gates.py eco/slew_sizes.py $(ECO_HOOK) $(FLOW_COMMON) \
 	  --outputs 5_route.odb 5_route.def 5_route.v 5_route.spef -- \
 	  env IN_DB=$(ECO_START) ECO_NETLIST=$(ECO_RESULTS)/2_eco.v ECO_HOOK=$(ECO_HOOK) OUT_DB=$(ECO_RESULTS)/5_route.odb \
 	  $(PNR_RUN) $(ECO_SCRIPT)
