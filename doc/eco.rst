@@ -781,13 +781,52 @@ the lanes differently (1,080 more cells in all), and the revised synthesis
 lands on fewer of the base's cells: run 2 against run 1 added 38 more cells
 next to lane registers and 15 more next to register-file registers.
 
+Seventh attempt, a slew round
+-----------------------------
+
+In run 13 the update's slew repair added 22 buffers on 20 nets, and they
+counted against the limit like any other cell. We read each one back to its
+net. Eight sat on six of the new counter flops (``SDFHx3`` in the regular
+threshold, driving three or four loads over 33 to 90 um), nine on weak
+inverters (``INVxp33`` to ``INVx2``) that gained a load or a longer wire,
+three on full adders and two on gates that the update had copied. Most of these drivers have a stronger cell of
+the same footprint, a larger drive or a faster threshold, which keeps the
+cell in its place and needs no new one.
+
+The update therefore starts with a slew round. A trial update runs in full
+and lists the drivers that its slew repair buffered, each driver takes the
+strongest cell of its own function and footprint, and the trial is taken
+back. Base drivers are resized in the layout and new ones in the netlist
+(``eco/slew_sizes.py``), and the update then runs as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Added or moved
+     - Setup, hold (ps)
+   * - 13
+     - sixth attempt, repeated on the rebuilt machine
+     - 303 (289 added, 14 moved)
+     - +6.5, +13.9
+   * - 17
+     - 13, and the slew round (18 drivers: 11 sized in the layout, 7 in
+       the netlist)
+     - **287 (273 added, 14 moved)**
+     - **+9.1, +13.9**
+
+Run 17 is the ECO of ``make eco``: 273 cells added, 71 removed, 89 resized
+and 14 moved, with no router DRC. The slew repair of the update now adds 6
+buffers on 6 nets, where no cell of the driver's footprint was strong enough
+(the full adders have a single size). Run 13 repeated the same count and
+slacks as on the first machine, so the flow repeats exactly at eight threads.
+
 Open points
 -----------
 
-* Revision B adds or moves 303 instances on the rebuilt base, 3 over the
-  limit of 300 (sixth attempt, run 13), and is listed in ``signoff/pending``.
-  The fifth attempt met it with 290 on the earlier base, and six different
-  changes on the rebuilt one reached 303 at best. The update's spread
-  between runs is 3 to 25 cells for small changes.
+* The limit is met with 13 instances in hand. The update's spread between
+  runs is 3 to 25 cells for small changes, so a later change of the patch
+  can use up that margin.
 * The counter's read path takes two cells a bit (an inverter for ``Q``,
   since no scan flop has a ``Q`` output, and the OR into the read data).
