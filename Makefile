@@ -97,15 +97,19 @@ eco-views:
 # Both revisions from the checkout to GDS, the sign-off command on each, and
 # the project's own checks of what the command does not measure.
 .PHONY: signoff own-checks
+# SIGNOFF_FLAGS takes the command's own options (--release, --record, -j).
+SIGNOFF_FLAGS ?=
+
 # The ECO's instance count comes last, so that a count over the limit still
 # leaves every other result of both revisions.
 signoff:
 	$(MAKE) views
 	$(MAKE) eco-finish
 	$(MAKE) eco-views
+	$(MAKE) eco-equiv
 	$(PYTHON) scripts/revb_design.py design.json build/flow/revb/rtl build/flow/revb/design.json
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/base
-	signoff run $(SIGNOFF_CONFIG) -D variant=revb --out $(BUILD)/signoff/revb
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base
+	signoff run $(SIGNOFF_CONFIG) -D variant=revb $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/revb
 	$(MAKE) own-checks
 	$(MAKE) eco-count
 
