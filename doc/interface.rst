@@ -311,6 +311,16 @@ cycles, and a block with fewer entries (closed by a flush or an eviction, or
 early in revision B, which leaves 13) is followed by a few cycles without
 output at ``L`` = 12.
 
+Reads behind a low ARREADY. The block presents one read address at a time.
+When requests for lists that have not been replayed since the last flush are
+accepted while no request is in progress and ``m_axi_arready`` is low, their
+head reads queue behind the one presented. If ``m_axi_arready`` stays low for
+at least 16 cycles after the last of these requests is accepted, the block then
+keeps ``m_axi_arvalid`` high, with the next address in the cycle after each
+handshake, until all of these reads have been taken. Beyond this and the rates
+above, the cycle in which a read is presented and the order of the reads of
+different requests are not specified.
+
 An R response other than OKAY ends the request: the entries before the failed
 block are given as usual, followed by one output with ``rp_out_empty`` and
 ``rp_out_last`` set, and ``AXI_ERRORS`` counts the response.
