@@ -23,6 +23,7 @@ help:
 	@echo "make flow          synthesis to GDS for VARIANT=$(VARIANT)"
 	@echo "make views         hand-off views"
 	@echo "make eco           revision B on the routed base database"
+	@echo "make handoff-check both revisions' abstracts and timing models against the port budgets"
 	@echo "make signoff       clean rebuild of both revisions and the sign-off run"
 	@echo "make ci            what CI runs"
 
@@ -121,4 +122,5 @@ own-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=build/flow/revb/6_final.v RESULTS=build/flow/revb
 	$(MAKE) x-check
 	$(MAKE) bench-sim
+	$(MAKE) handoff-check
 	$(PYTHON) tests/check_scripts.py

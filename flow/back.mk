@@ -25,13 +25,19 @@ finish: route
 	  env IN_DB=$(RESULTS)/5_route.odb OUT_DB=$(RESULTS)/6_final.odb PYTHON_EXE=$(KLAYOUT_PYTHON) \
 	  $(PNR_RUN) flow/6_finish.tcl
 
-# One session a corner, so that each model keeps its own corner's delays.
+# One session a corner, so that each model keeps its own corner's delays,
+# then one a mode for the constraints handed on, which read the slow
+# corner's parasitics.
+VIEW_MODES = func shift
+
 views: finish
 	$(STAGE) views --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
-	  flow/7_views.tcl $(FLOW_COMMON) --setting "$(VIEW_CORNERS)" \
+	  flow/7_views.tcl $(FLOW_COMMON) --setting "$(VIEW_CORNERS)" --setting "$(VIEW_MODES)" \
 	  --outputs views -- \
 	  sh -c 'mkdir -p $(VIEWS) && for corner in $(VIEW_CORNERS); do \
 	    env VIEW_CORNER=$$corner VIEWS=$(VIEWS) IN_DB=$(RESULTS)/6_final.odb $(PNR_RUN) flow/7_views.tcl || exit 1; \
+	  done && for mode in $(VIEW_MODES); do \
+	    env VIEW_MODE=$$mode VIEWS=$(VIEWS) IN_DB=$(RESULTS)/6_final.odb $(PNR_RUN) flow/7_views.tcl || exit 1; \
 	  done'
 
 # CHECKS OF THE FINISHED LAYOUT
@@ -42,3 +48,27 @@ clock-report: views
 
 vt-mix: finish
 	$(PYTHON) scripts/vt_mix.py $(RESULTS)/6_final.def
+
+# HAND-OFF CHECK
+# The top takes either revision in the same place, so both abstracts must
+# agree, and each revision's slow and fast models must hold the port budgets
+# that sign-off held. Every check runs before the verdict.
+HANDOFF_CHECKS = build/checks/handoff
+HANDOFF_REVISIONS = base revb
+HANDOFF_CORNERS = slow fast
+
+.PHONY: handoff-check
+handoff-check:
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	$(PYTHON) scripts/compare_lef.py build/flow/base/views/loris_mbr.lef build/flow/revb/views/loris_mbr.lef \
+	  --report $(HANDOFF_CHECKS)/lef_base_revb.txt || status=1; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(PYTHON) scripts/liberty_ports.py build/flow/$$revision/views/loris_mbr_$$corner.lib --budgets constraints/func.sdc \
+	      --arrivals build/flow/$$revision/views/loris_mbr_$${corner}_clock_arrival.txt \
+	      --report $(HANDOFF_CHECKS)/ports_$${revision}_$$corner.txt --rst $(HANDOFF_CHECKS)/ports_$${revision}_$$corner.rst \
+	      || status=1; \
+	  done; \
+	done; \
+	exit $$status

@@ -102,6 +102,122 @@ def forced_unknown(design, work):
     return target
 
 
+# SMALL VIEWS
+# An abstract with three pins and obstructions on two layers, in the form the
+# views stage writes, for the LEF comparison. The Liberty model is written at
+# run time, with figures set by each case.
+SMALL_LEF = (Path(__file__).parent / "cases" / "handoff" / "small.lef").read_text()
+
+
+def small_lef(work, name, old="", new=""):
+    """The small abstract with one piece of text replaced."""
+    text = SMALL_LEF.replace(old, new, 1)
+    if old and text == SMALL_LEF:
+        raise MissingInput(f"'{old}' is not in the small LEF")
+    target = work / name
+    target.write_text(text)
+    return target
+
+
+# Clocks, one port of each port group of the functional constraints and one
+# bus, with figures inside every budget unless told otherwise. Input figures
+# are setup and hold, output figures late and early clock to output.
+SMALL_PORTS = {
+    "ms_valid": ("input", "clk", 100, 150), "ms_ready": ("output", "clk", 400, 300),
+    "rp_req_valid": ("input", "clk", 100, 150), "rp_out_valid": ("output", "clk", 400, 300),
+    "m_axi_arready": ("input", "clk", 100, 150), "m_axi_arvalid": ("output", "clk", 400, 300),
+    "s_axil_arvalid": ("input", "cfg_clk", 100, 150), "s_axil_arready": ("output", "cfg_clk", 400, 300),
+    "scan_in[0]": ("input", "cfg_clk", 100, 150), "scan_out[0]": ("output", "cfg_clk", 400, 300),
+    "rst_n": ("input", "clk", 100, 150),
+}
+SMALL_ARRIVALS = "clk 200.0 220.0\ncfg_clk 210.0 230.0\n"
+
+
+def small_table(kind, template, value):
+    """A table whose middle, at 20 ps and 5 fF, is the value."""
+    rows = f'"{value - 10},{value + 10}"' if template == "tree" else f'"{value - 10},{value}", "{value},{value + 10}"'
+    return f"        {kind}({template}) {{\n          values({rows});\n        }}\n"
+
+
+def small_pin(name, direction, clock, late, early):
+    lines = [f'    pin("{name}") {{', f"      direction : {direction};", "      capacitance : 0.6;"]
+    if direction == "input":
+        for kind, value in (("setup_rising", late), ("hold_rising", early)):
+            lines.append(f'      timing() {{\n        related_pin : "{clock}";\n        timing_type : {kind};\n'
+                         + small_table("rise_constraint", "constraint", value)
+                         + small_table("fall_constraint", "constraint", value) + "      }")
+    else:
+        for condition, value in (('        sdf_cond : "1\'b1";\n', early), ("", late)):
+            lines.append(f'      timing() {{\n        related_pin : "{clock}";\n        timing_type : rising_edge;\n'
+                         + condition + small_table("cell_rise", "delay", value)
+                         + small_table("cell_fall", "delay", value) + "      }")
+    lines.append("    }")
+    return "\n".join(lines)
+
+
+def small_liberty(work, name, changes=None, without=()):
+    """The small model, with some ports' figures changed or some pins left out."""
+    ports = dict(SMALL_PORTS, **(changes or {}))
+    pins = []
+    for clock, latency, period in (("clk", 210, 800), ("cfg_clk", 220, 900)):
+        if clock in without:
+            continue
+        pins.append(f'    pin("{clock}") {{\n      direction : input;\n      clock : true;\n      capacitance : 2.9;\n'
+                    f'      timing() {{\n        related_pin : "{clock}";\n        timing_type : minimum_period;\n'
+                    f'        rise_constraint(scalar) {{ values("{period}"); }}\n'
+                    f'        fall_constraint(scalar) {{ values("{period}"); }}\n      }}\n'
+                    f"      timing() {{\n        timing_type : min_clock_tree_path;\n"
+                    + small_table("cell_rise", "tree", latency - 20) + "      }\n"
+                    f"      timing() {{\n        timing_type : max_clock_tree_path;\n"
+                    + small_table("cell_rise", "tree", latency + 20) + "      }\n    }")
+    for port, (direction, clock, late, early) in ports.items():
+        if port in without or "[" in port:
+            continue
+        pins.append(small_pin(port, direction, clock, late, early))
+    for bus in ("scan_in", "scan_out"):
+        direction, clock, late, early = ports[f"{bus}[0]"]
+        pins.append(f'    bus("{bus}") {{\n      bus_type : {bus};\n      direction : {direction};\n'
+                    + small_pin(f"{bus}[0]", direction, clock, late, early) + "\n    }")
+    text = "\n".join([
+        "library (loris_mbr_small) {",
+        "  /* figures in ps and fF, as the views stage writes them */",
+        '  time_unit : "1ps";',
+        "  capacitive_load_unit (1,fF);",
+        "  lu_table_template(constraint) {",
+        "    variable_1 : related_pin_transition;",
+        "    variable_2 : constrained_pin_transition;",
+        '    index_1("0,40");',
+        '    index_2("0,40");',
+        "  }",
+        "  lu_table_template(delay) {",
+        "    variable_1 : input_net_transition;",
+        "    variable_2 : total_output_net_capacitance;",
+        '    index_1("0,40");',
+        '    index_2("0,10");',
+        "  }",
+        "  lu_table_template(tree) {",
+        "    variable_1 : input_net_transition;",
+        '    index_1("0,40");',
+        "  }",
+        *[f'  type ("{bus}") {{\n    base_type : array;\n    data_type : bit;\n    bit_width : 1;\n'
+          f"    bit_from : 0;\n    bit_to : 0;\n  }}" for bus in ("scan_in", "scan_out")],
+        '  cell ("loris_mbr") {',
+        "    area : 48072.0;",
+        *pins,
+        "  }",
+        "}",
+    ])
+    target = work / name
+    target.write_text(text + "\n")
+    return target
+
+
+def small_arrivals(work):
+    target = work / "small_arrivals.txt"
+    target.write_text(SMALL_ARRIVALS)
+    return target
+
+
 # CASES
 def cases(args, work):
     """Each case gives a name, the expected verdict, a line that the script
@@ -248,6 +364,46 @@ def cases(args, work):
     yield ("trace_match", "pass", "cycles identical to",
            lambda: [PYTHON, trace_match, "--work", work / "trace_good"])
     yield ("trace_match", "fail", "first difference at trace line", trace_bad)
+
+    compare_lef = SCRIPTS / "compare_lef.py"
+
+    def lef_same():
+        lef = small_lef(work, "small.lef")
+        return [PYTHON, compare_lef, lef, lef]
+
+    def lef_moved_pin():
+        moved = small_lef(work, "moved_pin.lef", "RECT  0 90.012 0.084 90.036 ;", "RECT  0 91.092 0.084 91.116 ;")
+        return [PYTHON, compare_lef, small_lef(work, "small.lef"), moved]
+
+    def lef_lost_obstruction():
+        lost = small_lef(work, "lost_obstruction.lef", "    LAYER M2 ;\n     RECT  0 0 272.862 183.33 ;\n")
+        return [PYTHON, compare_lef, small_lef(work, "small.lef"), lost]
+
+    def lef_unread_statement():
+        unread = small_lef(work, "unread_statement.lef", "USE POWER ;", "USE POWER ;\n    NEWRULE 1 ;")
+        return [PYTHON, compare_lef, small_lef(work, "small.lef"), unread]
+
+    yield ("compare_lef", "pass", "LEF COMPARE PASS", lef_same)
+    yield ("compare_lef", "fail", "DIFFERENCE pin ms_valid M4: RECT 0 91.092 0.084 91.116 only in B", lef_moved_pin)
+    yield ("compare_lef", "fail", "DIFFERENCE obstruction M2: RECT 0 0 272.862 183.33 only in A", lef_lost_obstruction)
+    yield ("compare_lef", "fail", "'NEWRULE' in pin VDD", lef_unread_statement)
+
+    liberty_ports = SCRIPTS / "liberty_ports.py"
+
+    def liberty_good():
+        return [PYTHON, liberty_ports, small_liberty(work, "small.lib"), "--arrivals", small_arrivals(work)]
+
+    def liberty_late_output():
+        late = small_liberty(work, "late_output.lib", {"rp_out_valid": ("output", "clk", 700, 300)})
+        return [PYTHON, liberty_ports, late, "--arrivals", small_arrivals(work)]
+
+    def liberty_no_clock():
+        bare = small_liberty(work, "no_cfg_clk.lib", without=("cfg_clk",))
+        return [PYTHON, liberty_ports, bare, "--arrivals", small_arrivals(work)]
+
+    yield ("liberty_ports", "pass", "LIBERTY PORTS PASS", liberty_good)
+    yield ("liberty_ports", "fail", "clock to output, late: rp_out_valid misses its budget by 66.1 ps", liberty_late_output)
+    yield ("liberty_ports", "fail", "clock cfg_clk of the constraints is no clock pin of the model", liberty_no_clock)
 
 
 def main():
