@@ -145,3 +145,49 @@ cause was traced: the restitch follows the tree, so the tree stage is the
 same as without it, and the earlier run with the faulty chain ends had
 15,183 setup repair buffers on the same placement. Placed cells by class for
 both revisions are in the README.
+
+Sign-off
+--------
+
+The machine was replaced while the first whole run, ``base-011``, was still
+running, after 20 checks had passed. The base was rebuilt from the committed
+inputs with an empty stage cache and came out the same (setup +25.3 ps at
+SS, hold +13.9 ps at FF, 115,998 placed cells, every stage key equal). The
+whole run ``base-011`` was then made again alone (``-j 6``, 97 minutes) and
+recorded::
+
+    PASS  slack        36 of 36 items passed, 1285 s
+    PASS  ir           2 of 2 items passed, 3953 s
+    PASS  gatesim      24 of 24 items passed, 4621 s
+    PASS  drc          3 of 3 items passed, 5120 s
+    PASS  mutants      2 of 2 items passed, 5308 s
+    SIGNOFF PASS loris_mbr-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base-009`` (run 006)
+     - ``base-011`` (run 009)
+   * - Setup at SS, hold at FF (ps)
+     - +23.3, +13.2
+     - +28.5, +13.7
+   * - Power at the sustained workload (mW), macros among it
+     - 190.3
+     - 193.4, 164.0
+   * - Static IR drop, VDD / VSS
+     - 1.71% / 1.10%
+     - 1.46% / 1.29%
+   * - ``clk`` skew, port register skew (ps)
+     - not quoted
+     - 28.1, 12.0
+   * - Line and branch coverage
+     - not quoted
+     - 99.3%, 98.1%
+   * - Mutants caught, all and control
+     - not quoted
+     - 86.7%, 90.0%
+
+The bench of this run is that of commit ``72de1a7``. Its mutant survivors
+and the run ``full`` check that catches one of them came later (README,
+Known weaknesses).

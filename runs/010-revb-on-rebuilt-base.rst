@@ -3,9 +3,9 @@ Run 010: revision B on the rebuilt base
 
 Revision B was applied again with ``make eco`` on the routed base of run
 009. The patch changed only where the base change required it (the register
-file's read view keyed on ``drain``). Every run of this sixth attempt, with
-its count and slack, is in the ECO notes (Revision B ECO, section Sixth
-attempt); this record gives the outcome.
+file's read view keyed on ``drain``). Every run of the sixth and seventh
+attempts, with its count and slack, is in the ECO notes (Revision B ECO,
+sections Sixth attempt and Seventh attempt). This record gives the outcome.
 
 The fifth attempt's flow gave 294 instances added or moved on a base with
 the first reset change alone, and 342 once the replay fix was in the base
@@ -35,12 +35,48 @@ A grafting of lane registers whose data input matched the base's on random
 words reached 300, but its layout proof ended without a verdict, and a
 register-by-register proof then found 30 next-state bits that differ
 (``view_fill`` and ``job_count``, which the revision changes behind a wide
-condition that random words almost never meet). It was dropped. The count
-stays 3 over the limit and is listed in ``signoff/pending``.
+condition that random words almost never meet). It was dropped, and the
+sixth attempt ended 3 over the limit.
 
-Both proofs of ``make eco-equiv`` end with exit 0 on the kept layout::
+Slew round
+----------
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; ...
+The machine was replaced before the sign-off run, and the rebuild from the
+committed inputs gave the same base (setup +25.3 ps at SS, hold +13.9 ps at
+FF, 115,998 placed cells) and the same ECO, 303 instances added or moved.
+22 of the ECO's added cells were buffers of the update's slew repair, on 20
+nets driven by weak inverters, full adders, copied gates and six of the new
+counter flops. The update now runs a trial that lists those drivers, gives
+each the strongest cell of its own function and footprint, takes the trial
+back and updates the layout again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth attempt
+     - Seventh attempt
+   * - Added or moved
+     - 303 (289 added, 14 moved)
+     - **287 (273 added, 14 moved)**
+   * - Removed, resized
+     - 71, 94
+     - 71, 89
+   * - Slew repair buffers of the update
+     - 22 on 20 nets
+     - 6 on 6 nets
+   * - Setup at SS, hold at FF (flow, ps)
+     - +6.5, +13.9
+     - +9.1, +13.9
+   * - Router DRC
+     - 0
+     - 0
+
+The 18 drivers with a stronger twin were sized: 11 base cells in the layout
+and 7 new cells in the netlist. Both proofs of ``make eco-equiv`` end with
+exit 0 on the kept layout::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; ...
 
 The first proves the revised synthesis against the patched RTL, the second
 the ECO netlist against the revised synthesis. The four-state netlist check
