@@ -1,64 +1,214 @@
 Integration notes
 =================
 
-LORIS-MBR is delivered as a hard macro for the GPU top: GDS, LEF, Liberty at
-the slow, typical and fast corners, the final netlist, SPEF and the functional
-SDC, all built by ``make views`` (base) and ``make eco`` (revision B, whose
-views are written the same way from its layout). This page lists what the GPU top must provide and what it can rely
-on. The ports and registers are specified in the interface specification.
+LORIS-MBR is delivered as a hard macro for the GPU top in two revisions, the
+base and revision B. Both have the same outline, pins and obstructions, so the
+top can take either in the same place (``make handoff-check`` compares the two
+abstracts). The ports and registers are specified in the interface
+specification. This page lists what the GPU top must provide and what it can
+rely on.
+
+Views
+-----
+
+``make views`` writes the base views into ``build/flow/base/views`` and
+``make eco-views`` those of revision B into ``build/flow/revb/views``. Each
+timing model and each SPEF is written in a session of its own corner, so that
+a model never carries another corner's delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+   * - Layout
+     - ``loris_mbr.gds``
+     - all
+   * - Abstract
+     - ``loris_mbr.lef``
+     - all
+   * - Timing model
+     - ``loris_mbr_slow.lib``, ``loris_mbr_typical.lib``,
+       ``loris_mbr_fast.lib``
+     - SS, TT and FF
+   * - Clock arrival at the register that the port budgets count from
+     - ``loris_mbr_<corner>_clock_arrival.txt``
+     - SS, TT and FF
+   * - Netlist
+     - ``loris_mbr.v``
+     - all
+   * - Parasitics
+     - ``loris_mbr_slow.spef``, ``loris_mbr_typical.spef``,
+       ``loris_mbr_fast.spef``
+     - SS, TT and FF
+   * - Constraints
+     - ``loris_mbr_func.sdc``, ``loris_mbr_shift.sdc``
+     - ``func`` and ``shift``
+   * - Pin order
+     - ``loris_mbr_pin_order.csv``
+     - all
+
+The timing models are written from constraints without driving cells, since
+the top places its own drivers. Their clock-to-output arcs do not include the
+5% OCV derate, while their setup and hold arcs do. The top must derate the
+block's arcs as it derates its own cells; ``scripts/liberty_ports.py`` does so
+when it compares the models with the port budgets.
 
 Clocks
 ------
 
-* ``clk`` enters at the south-west corner. Its insertion delay inside the
-  block is at most 380 ps from the pin at SS, without derate and without the
-  external driver, so that the block balances with the neighbouring shader
-  cores. The Liberty view carries the latency.
-* ``cfg_clk`` must be ``clk`` divided by two at the GPU top, with every
-  rising edge aligned to a rising edge of ``clk``. No synchronizer sits
-  between the two clocks inside the block, so a ``cfg_clk`` that is not
-  derived this way is not supported.
-* In scan shift both clocks run at 100 MHz.
+``clk`` and ``cfg_clk`` enter at the south-west corner. ``cfg_clk`` must be
+``clk`` divided by two at the GPU top, with every rising edge of ``cfg_clk``
+on a rising edge of ``clk``. No synchronizer sits between the two clocks
+inside the block, so the paths between them are timed as single-cycle paths
+and a ``cfg_clk`` of another phase or source is not supported. In scan shift
+both clocks run at 100 MHz from the same tester edge.
+
+The insertion delay of the block's own clock tree, from the pin to the clock
+pins of the flops and macros, without the top's driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, SS
+     - Base, FF
+     - Revision B, SS
+     - Revision B, FF
+   * - ``clk`` insertion, min / mean / max (ps)
+     - 258.6 / 277.8 / 291.2
+     - 167.5 / 182.7 / 193.3
+     - 240.0 / 278.0 / 291.4
+     - 160.3 / 182.8 / 193.5
+   * - ``clk`` skew (ps)
+     - 32.6
+     - 25.8
+     - 51.4
+     - 33.2
+   * - ``cfg_clk`` insertion, mean (ps)
+     - 296.2
+     - 184.5
+     - 296.2
+     - 184.5
+
+The figures are those of the clock report (``make clock-report``) on the
+views of the layouts built at commit ``bc35b5a``. The plan allows 380 ps of
+insertion at SS, so that the block balances with the shader cores. The 20
+flops that revision B adds join existing leaves of the tree, and the
+earliest of them sets revision B's minimum, which widens its skew. The top
+balances the block to the mean insertion, which differs by 0.2 ps between the
+revisions.
 
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each enters
-a two-flop synchronizer in each clock domain; no pin reaches a port except
-through registers. The interface specification gives every edge. What the GPU
-top must provide:
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each enters a
+two-flop synchronizer in each clock domain, and no pin reaches a port except
+through registers. The interface specification (section Resets) gives every
+edge. What the GPU top must provide:
 
-* Power-on: both pins low together for at least 16 ``clk`` cycles with both
-  clocks running, with the memory fabric and the AXI4-Lite master idle or in
-  reset, since outstanding transfers are abandoned. The pins may rise in
-  either order. Outputs are unknown until the power-on reset has acted, so
-  the neighbours must ignore them until then.
-* Both pins low together at any other time is a power-on reset too, with the
-  same condition on the fabric and the master.
-* Each pin alone: at least two cycles of its clock. A core reset first lets
-  the AXI4 master finish what it has started, so the memory fabric must keep
-  answering while ``rst_n`` is low, or be reset with the block (the drain
-  ends after 1,024 cycles). The AXI4-Lite master must take an owed response
-  within 256 ``cfg_clk`` cycles or be reset with the slave.
-* The replay consumer must be reset with ``rst_n``, since ``rp_out_valid``
-  falls at a core reset without a handshake, and the meshlet source must
-  start again with a header.
-* The readies of a port can still be high at the first two edges after its
-  pin falls; a transfer taken there is handled as one taken before.
+* Power-on reset: both pins low together for at least 16 ``clk`` cycles, with
+  both clocks running, and with the memory fabric and the AXI4-Lite master
+  idle or in reset, because outstanding transfers are abandoned. The pins may
+  rise in either order. Outputs are unknown until the power-on reset has
+  acted (four ``clk`` edges after both pins are sampled low), so the
+  neighbours must ignore them until then. Both pins low together at any
+  other time is a power-on reset too, with the same conditions.
+* Core reset alone: ``rst_n`` low for at least two ``clk`` cycles. The block
+  first finishes the AXI4 transfers that it has started, so the memory fabric
+  must keep answering while ``rst_n`` is low, or be reset with the block (the
+  drain gives up after 1,024 cycles). The replay consumer must be reset with
+  ``rst_n``, because ``rp_out_valid`` falls without a handshake, and the
+  meshlet source must start again with a header.
+* Configuration reset alone: ``cfg_rst_n`` low for at least two ``cfg_clk``
+  cycles. The AXI4-Lite master must take an owed response within 256
+  ``cfg_clk`` cycles or be reset with the slave.
+* The readies of a port can still be high at the first two edges of its clock
+  after its pin falls. A transfer taken there is handled as one taken before
+  the pin fell.
 
-AXI4 master
-finish what it has started, so the memory fabric must keep answering while
-``rst_n`` is low. The fabric may be reset with the block, in which case the
-drain ends after 1,024 cycles.
+Port timing
+-----------
+
+The port budgets of the constraints (meshlet 315 ps, replay 405 ps, AXI4
+495 ps, AXI4-Lite 900 ps outside the block) were met at sign-off in every
+mode. ``make handoff-check`` reads each revision's slow and fast timing model
+and compares its setup, hold and clock-to-output arcs with the same budgets,
+counted from the clock arrival file. The smallest margins of the slow models
+of the layouts built at commit ``bc35b5a``:
+
+.. list-table:: Smallest margin of each port group in ps, base / revision B
+   :header-rows: 1
+
+   * - Port group
+     - Input setup, SS
+     - Input hold, FF
+     - Output late, SS
+     - Output early, FF
+   * - Meshlet stream (``clk``)
+     - +249.3 / +249.3
+     - +24.2 / +23.9
+     - +91.0 / +69.0
+     - +71.6 / +71.3
+   * - Replay (``clk``)
+     - +68.9 / +68.9
+     - +27.1 / +26.7
+     - +74.9 / +70.9
+     - +40.3 / +40.0
+   * - AXI4 master (``clk``)
+     - +35.3 / +35.3
+     - +20.4 / +20.1
+     - +95.9 / +95.8
+     - +40.7 / +40.3
+   * - AXI4-Lite slave (``cfg_clk``)
+     - +621.5 / +621.5
+     - +16.1 / +16.1
+     - +495.8 / +494.6
+     - +54.2 / +54.2
+   * - Scan chains 1 to 15 (``clk``)
+     - +116.1 / +116.1
+     - +25.6 / +25.3
+     - +144.7 / +144.8
+     - +35.3 / +35.0
+
+The models carry the clock tree's latency as well. At SS the ``clk`` pin's
+latency runs from 236.0 to 279.0 ps in the base and from 218.6 to 279.1 ps in
+revision B, and at FF from 157.2 to 189.2 ps in the base. The pin
+capacitance of ``clk`` is 2.955 fF at SS and 3.451 fF at FF in both
+revisions. Against flat timing with the sign-off constraints, the models
+read inputs 5 to 11 ps better, because the constraints' input driving cell is
+not in them, and outputs 9 to 20 ps worse, because clock-path pessimism is
+not removed in them.
 
 AXI4 master
 -----------
 
 The block issues 32-byte writes and 64-byte reads (INCR, one and two beats of
 256 bits). The following AXI4 signals are not ports and must be tied at the
-GPU top: ``AWCACHE``/``ARCACHE`` (the system's default for GPU data),
-``AWPROT``/``ARPROT``, ``AWLOCK``/``ARLOCK`` (0) and ``AWQOS``/``ARQOS``.
-Write IDs are the lane numbers 0 to 3 and read IDs the replay slots 0 to 3.
+GPU top: ``AWCACHE`` and ``ARCACHE`` (the system's attribute for GPU data),
+``AWPROT`` and ``ARPROT``, ``AWLOCK`` and ``ARLOCK`` (0), ``AWQOS`` and
+``ARQOS``, and ``AWREGION`` and ``ARREGION`` (0). Write IDs are the lane
+numbers 0 to 3 and read IDs the replay slots 0 to 3. ``BRESP`` is counted,
+not matched to an ID, and every R response other than OKAY ends its replay
+request.
+
+Power and IR drop
+-----------------
+
+The power at the sustained workload (bench run ``workload``, 7,278 ns of
+activity, typical corner) is 193.4 mW in the base. The 24 SRAM macros take
+164.0 mW of it at the specification's macro powers, the clock network 15.5 mW
+and leakage 3.4 mW, so the figure is an estimate that rests on the macro
+powers. Glitch power is left out, because the activity comes from a
+simulation without cell delays.
+
+The static IR drop of the block, with the supply fed over its own M9 straps,
+is 1.46% on VDD (10.2 mV of 0.7 V) and 1.29% on VSS (9.0 mV). The drops of
+the levels add, so of the chip's budget of 2% a rail the block uses 73% on
+VDD and 65% on VSS. The top's grid must deliver the supply to the block's M9
+straps within the remaining 0.54% on VDD (3.8 mV) and 0.71% on VSS (5.0 mV),
+measured at the block's straps under this power.
 
 Pins and floorplan
 ------------------
@@ -78,15 +228,48 @@ Pins and floorplan
      - ``s_axil_*``, ``scan_*``, ``test_mode``; ``clk``, ``cfg_clk``,
        ``rst_n`` and ``cfg_rst_n`` within 10 um of the south-west corner
 
-The pin order for the GPU top, with every port's edge, layer and centre, is
-``doc/loris_mbr_pin_order.csv``; the views stage writes it again with every
-layout. Signals use M2 to M7. M8 and M9 carry power, and the block's supply
-pins are on M9.
+The pin order, with every port's edge, layer and centre, is
+``doc/loris_mbr_pin_order.csv``. The views stage writes it again with every
+layout, and the two revisions' files are equal. Signals use M4 and M5 at the
+edges and M2 to M7 inside. M8 and M9 carry power, and the block's supply pins
+are straps on M9.
 
 Test
 ----
 
 ``scan_en`` and ``test_mode`` are 0 in functional mode. Sixteen chains run
-from ``scan_in[i]`` to ``scan_out[i]``; chain 0 holds the ``cfg_clk`` flops.
-``test_mode`` holds every SRAM disabled, so the SRAM contents are not tested
-by scan.
+from ``scan_in[i]`` to ``scan_out[i]`` and shift one bit per rising edge at
+100 MHz with ``scan_en`` high. Chain 0 holds the 101 ``cfg_clk`` flops and
+shifts on ``cfg_clk``. The others shift on ``clk``. Every scan flop drives
+its chain from its inverted output, so a chain inverts a bit once per flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Base
+     - Revision B
+   * - 0
+     - 101
+     - 101
+   * - 1, 6, 11
+     - 2,046 each
+     - 2,046 each
+   * - 3, 5
+     - 2,048 each
+     - 2,048 each
+   * - 9
+     - 2,047
+     - 2,067
+   * - 2, 4, 7, 8, 10, 12 to 15
+     - 2,047 each
+     - 2,047 each
+
+The chain order of each layout is in ``reports/scan_chains.txt`` of its
+results. ``test_mode`` holds every SRAM disabled, so the SRAM contents are
+not tested by scan. It may be raised only while the block is idle (flushed,
+with no replay request in progress), and the SRAMs then keep their contents.
+Raised while entries are written, it loses them. ``scan_out`` shows the last
+flop of each chain with ``test_mode`` low, which may be a data register
+without a reset, so a four-state simulation of the GPU can see it unknown
+after the power-on reset.

@@ -107,6 +107,28 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 290 instances added or moved
      - run ``revb-007``: SIGNOFF PASS, 29 checks (setup +11.6 ps, hold
        +11.8 ps, IR 1.71% / 1.10%)
+   * - 009
+     - reset closure and replay fix (RTL after freeze), chains restitched
+       after the tree
+     - views
+     - +25.3
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 32,324
+     - run ``base-011``: SIGNOFF PASS (28 checks, whole run), setup +28.5 ps
+       at SS, hold +13.7 ps at FF, IR 1.46% / 1.29%
+   * - 010
+     - revision B ECO on run 009, seventh attempt (slew round)
+     - views
+     - +9.1
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 287 instances added or moved
+     - see run 011
    * - revb
      - revision B ECO on run 006, gate forms by polarity
      - views
@@ -138,6 +160,6 @@ alone as ``base-005``. Earlier, ``base-001`` was stopped the same way. A
 sign-off run needs about 12 GB for its own process and must run alone. Sign-off runs are named by
 their output folder under ``build/signoff`` (run 004: ``base-003``, run 005:
 ``base-004``, run 006: ``base-007`` and ``base-009``, revision B: ``revb-001``,
-run 008: ``revb-007``). Run 007 gives
+run 008: ``revb-007``, run 009: ``base-011``). Run 007 gives
 its figures at global routing without repair, so its WNS is not comparable
 with the routed runs.
