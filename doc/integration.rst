@@ -112,9 +112,10 @@ edge. What the GPU top must provide:
   both clocks running, and with the memory fabric and the AXI4-Lite master
   idle or in reset, because outstanding transfers are abandoned. The pins may
   rise in either order. Outputs are unknown until the power-on reset has
-  acted (four ``clk`` edges after both pins are sampled low), so the
-  neighbours must ignore them until then. Both pins low together at any
-  other time is a power-on reset too, with the same conditions.
+  acted (four ``clk`` edges and three ``cfg_clk`` edges after both pins are
+  sampled low), so the neighbours must ignore them until then. Both pins
+  low together at any other time is a power-on reset too, with the same
+  conditions.
 * Core reset alone: ``rst_n`` low for at least two ``clk`` cycles. The block
   first finishes the AXI4 transfers that it has started, so the memory fabric
   must keep answering while ``rst_n`` is low, or be reset with the block (the
