@@ -98,7 +98,8 @@ eco-views:
 # Both revisions from the checkout to GDS, the sign-off command on each, and
 # the project's own checks of what the command does not measure.
 .PHONY: signoff own-checks
-# SIGNOFF_FLAGS takes the command's own options (--release, --record, -j).
+# SIGNOFF_FLAGS takes the command's own options, such as --release or -j. A
+# release run compares its figures with runs/signoff.csv and records none.
 SIGNOFF_FLAGS ?=
 
 # The ECO's instance count comes last, so that a count over the limit still
