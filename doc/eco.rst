@@ -770,8 +770,8 @@ words of run 7 were not enough. On the corrected base:
      - 516 (205 moved by the larger flops)
      - +9.4
 
-Run 13 is the ECO of ``make eco``: 289 cells added, 71 removed, 94 resized
-and 14 moved, no router DRC. Of the added cells, 147 are new gates of the
+Run 13 was the ECO of ``make eco`` until the seventh attempt: 289 cells
+added, 71 removed, 94 resized and 14 moved, no router DRC. Of the added cells, 147 are new gates of the
 revised cones, 51 inverters where a new gate reads the inverse of a kept
 net, 48 counter cells, 20 new flops, 24 slew buffers and 4 others. Ten of
 the 24 slew buffers sit on base nets that gained a load of a new gate (weak
