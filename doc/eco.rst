@@ -771,15 +771,16 @@ words of run 7 were not enough. On the corrected base:
      - +9.4
 
 Run 13 was the ECO of ``make eco`` until the seventh attempt: 289 cells
-added, 71 removed, 94 resized and 14 moved, no router DRC. Of the added cells, 147 are new gates of the
-revised cones, 51 inverters where a new gate reads the inverse of a kept
-net, 48 counter cells, 20 new flops, 24 slew buffers and 4 others. Ten of
-the 24 slew buffers sit on base nets that gained a load of a new gate (weak
-base inverters and full-adder outputs), six on the new counter's outputs and
-the rest on new gates' outputs. The base synthesis after the RTL change maps
-the lanes differently (1,080 more cells in all), and the revised synthesis
-lands on fewer of the base's cells: run 2 against run 1 added 38 more cells
-next to lane registers and 15 more next to register-file registers.
+added, 71 removed, 94 resized and 14 moved, no router DRC. Of the added
+cells, 147 are new gates of the revised cones, 51 inverters where a new gate
+reads the inverse of a kept net, 48 counter cells, 20 new flops, 24 slew
+buffers and 4 others. Ten of the 24 slew buffers sit on base nets that gained
+a load of a new gate (weak base inverters and full-adder outputs), six on the
+new counter's outputs and the rest on new gates' outputs. The base synthesis
+after the RTL change maps the lanes differently (1,080 more cells in all),
+and the revised synthesis lands on fewer of the base's cells: run 2 against
+run 1 added 38 more cells next to lane registers and 15 more next to
+register-file registers.
 
 Seventh attempt, a slew round
 -----------------------------
