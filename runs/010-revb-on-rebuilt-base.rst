@@ -86,5 +86,41 @@ earlier RTL fails it (run 009).
 Sign-off
 --------
 
-No whole sign-off run was made on this layout before the machine was
-replaced. The layout is rebuilt from committed inputs and signed off again.
+The whole run ``revb-008`` on the layout of the seventh attempt, alone
+(``-j 6``, 116 minutes, the routing check slowed by a CI rehearsal beside
+it), was recorded::
+
+    PASS  frozen       6 of 6 items passed, 646 s
+    PASS  equiv        6 of 6 items passed, 1260 s
+    PASS  slack        36 of 36 items passed, 1293 s
+    PASS  ir           2 of 2 items passed, 3233 s
+    PASS  gatesim      24 of 24 items passed, 5709 s
+    SIGNOFF PASS loris_mbr-revb: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``revb-007`` (run 008)
+     - ``revb-008`` (run 010)
+   * - Instances added or moved
+     - 290
+     - 287
+   * - Setup at SS, hold at SS / FF (ps)
+     - +11.6, not quoted / +11.8
+     - +28.3, +32.7 / +13.7
+   * - Power at the sustained workload (mW)
+     - 190.3
+     - 193.4
+   * - Static IR drop, VDD / VSS
+     - 1.71% / 1.10%
+     - 1.45% / 1.28%
+   * - ``clk`` skew, port register skew (ps)
+     - not quoted
+     - 47.3, 12.0
+   * - Mutants caught, all and control
+     - not quoted
+     - 90.0%, 90.0%
+
+The bench of this run is that of commit ``cc11211``, with the check of reads
+queued behind a low ``ARREADY``.

@@ -128,7 +128,8 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 0
      - 0
      - 287 instances added or moved
-     - see run 011
+     - run ``revb-008``: SIGNOFF PASS (30 checks, whole run), setup
+       +28.3 ps at SS, hold +13.7 ps at FF, IR 1.45% / 1.28%
    * - revb
      - revision B ECO on run 006, gate forms by polarity
      - views
@@ -160,6 +161,6 @@ alone as ``base-005``. Earlier, ``base-001`` was stopped the same way. A
 sign-off run needs about 12 GB for its own process and must run alone. Sign-off runs are named by
 their output folder under ``build/signoff`` (run 004: ``base-003``, run 005:
 ``base-004``, run 006: ``base-007`` and ``base-009``, revision B: ``revb-001``,
-run 008: ``revb-007``, run 009: ``base-011``). Run 007 gives
+run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``). Run 007 gives
 its figures at global routing without repair, so its WNS is not comparable
 with the routed runs.
