@@ -130,6 +130,17 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 287 instances added or moved
      - run ``revb-008``: SIGNOFF PASS (30 checks, whole run), setup
        +28.3 ps at SS, hold +13.7 ps at FF, IR 1.45% / 1.28%
+   * - 011
+     - release 1.0: clean rebuild of runs 009 and 010 from an empty stage
+       cache
+     - views
+     - +25.3
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 32,324
+     - release runs under way (run 011)
    * - revb
      - revision B ECO on run 006, gate forms by polarity
      - views
