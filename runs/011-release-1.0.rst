@@ -36,10 +36,7 @@ Release runs
 The clone was brought to commit ``37743a2`` (documents and the recorded
 figures only, so every stage stayed up to date) and ``make signoff`` was
 called again with ``SIGNOFF_FLAGS="--release -j 8"``. It ran both equivalence
-proofs again (exit 0) and started the base's release run. At this record's
-commit every check of that run that had finished had passed, the constraint
-audits were still running, and the release run of revision B had not
-started::
+proofs again (exit 0), then the base's release run, in 119 minutes::
 
     PASS  slack        36 of 36 items passed, 726 s
     PASS  equiv        6 of 6 items passed, 913 s
@@ -47,8 +44,20 @@ started::
     PASS  gatesim      24 of 24 items passed, 3841 s
     PASS  drc          3 of 3 items passed, 4161 s
     PASS  mutants      2 of 2 items passed, 4311 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS loris_mbr-base: 30 passed; not applicable: frozen, antenna, levels, faults
 
-No release verdict of either revision is recorded yet.
+Its figures equal those of ``base-011`` (setup +28.5 ps at SS, hold +13.7 ps
+at FF, 193.4 mW, IR 1.46% on VDD, 115,998 placed cells). The mutant score
+differs with the bench: 90.0% of all mutants and 85.0% of the control
+mutants, against 86.7% and 90.0% in ``base-011``, whose bench came before the
+check of reads behind a low ``ARREADY``. Its draw leaves six survivors: the
+five listed in the README and one in the core reset's drain timer
+(``rtl/mbr_reset_ctrl.sv``, ``drain`` stuck at 1 in the timer's clear),
+which no bench run can show, since none withholds a response for the
+1,024 cycles of the drain limit. The release run of revision B
+started next and had not ended at this record's commit, so no release
+verdict of revision B, and no own check of the clean build, is recorded yet.
 
 Hand-off views
 --------------

@@ -140,7 +140,8 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 0
      - 0
      - 32,324
-     - release runs under way (run 011)
+     - release run of the base: SIGNOFF PASS (30 checks); revision B's
+       release run not ended
    * - revb
      - revision B ECO on run 006, gate forms by polarity
      - views
