@@ -174,8 +174,9 @@ checked against the design as built.
        cycles.
      - Gate-level simulation in sign-off from three random starts and from
        all ones; the four-state netlist check (``make x-check``); bench run
-       ``test=power_on``. The 1,024- and 256-cycle limits are not reached by
-       any bench run.
+       ``test=power_on``. Run ``test=core_reset`` reaches the 1,024-cycle
+       limit in two core resets with every response withheld. The 256-cycle
+       limit is not reached by any bench run.
    * - DR-14
      - After a flush, requests for tiles A and T are accepted and A's output
        is held; a further meshlet appends to T, T's count rises, and the
