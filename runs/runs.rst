@@ -140,8 +140,9 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 0
      - 0
      - 32,324
-     - release run of the base: SIGNOFF PASS (30 checks); revision B's
-       release run not ended
+     - release runs of commit ``7646851`` from a fresh clone and an empty
+       stage cache: SIGNOFF PASS on the base (30 checks) and on revision B
+       (31 checks); own checks pass
    * - revb
      - revision B ECO on run 006, gate forms by polarity
      - views
