@@ -22,8 +22,11 @@ create_ndr -name clock_trunk -width *1 -spacing {M5:M7 *2}
 # leaves the rest for routing and extraction. Picked freely, the tree builder
 # took small buffers in 8 to 11 levels and reached 410 ps at SS after
 # extraction, over the 380 ps target. Strong SLVT buffers and clusters of 24
-# sinks take it to about 290 ps, inside the 330 ps budget.
-clock_tree_synthesis -max_skew 30 -apply_ndr none \
+# sinks take it to about 290 ps, inside the 330 ps budget. The slew at the
+# register pins is given. Left to the tree builder, it fell from 37.8 to
+# 33.4 ps between two netlists on the same libraries, and the leaves then
+# drove 13 to 16 pins, not 24, for 996 buffers against 552.
+clock_tree_synthesis -max_skew 30 -max_slew 40 -apply_ndr none \
   -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 24
 
@@ -112,8 +115,12 @@ foreach inst [$block getInsts] {
 }
 set_clock_uncertainty -hold [expr {8 + $sram_hold_margin}] $sram_clock_pins
 
+# The repair adds its own allowance for the wires to come, 1 to 1.5% of the
+# period, so it takes no margin of its own. Cells on paths with slack beyond
+# that are then taken down in size and threshold before hold is padded.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 0
+repair_timing -recover_power 100 -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

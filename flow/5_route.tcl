@@ -49,7 +49,7 @@ set_clock_uncertainty -hold [expr {8 + $sram_hold_margin}] $sram_clock_pins
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental

@@ -79,6 +79,10 @@ proc read_constraints {} {
   global platform
   set ::flow_test_pins_free 1
   read_sdc $::env(SDC_FILE)
+  # Nets of more than 32 loads get a buffer tree planned by place before
+  # timing repair. Repaired piece by piece for timing, the scan enable took
+  # 13,547 buffers for its 32,712 loads.
+  set_max_fanout 32 [current_design]
   source $platform/setRC.tcl
   # M8 and M9 have no resistance in the platform values, which stops the
   # power analysis, so they take the extraction rules' figures.
