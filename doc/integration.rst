@@ -35,6 +35,10 @@ a model never carries another corner's delays.
    * - Clock arrival at the register that the port budgets count from
      - ``loris_mbr_<corner>_clock_arrival.txt``
      - SS, TT and FF
+   * - The timer's own setup, hold and clock-to-output figures of the ports,
+       which ``make handoff-check`` holds the models to
+     - ``loris_mbr_<corner>_port_figures.txt``
+     - SS, TT and FF
    * - Netlist
      - ``loris_mbr.v``
      - all
@@ -50,10 +54,12 @@ a model never carries another corner's delays.
      - all
 
 The timing models are written from constraints without driving cells, since
-the top places its own drivers. Their clock-to-output arcs do not include the
-5% OCV derate, while their setup and hold arcs do. The top must derate the
-block's arcs as it derates its own cells; ``scripts/liberty_ports.py`` does so
-when it compares the models with the port budgets.
+the top places its own drivers. Every setup, hold and clock-to-output arc of
+the models carries the OCV derate of the block's sign-off, which is 5% early
+and late, and 10% on the SRAM macros inside. The top must therefore set a
+derate of 1.0 on the block's cell and derate only its own cells and wires,
+the clock path up to the block's pins included. The clock tree latencies in
+the models are not derated, since they serve only to balance the clock tree.
 
 Clocks
 ------

@@ -63,9 +63,53 @@ write_spef $views/loris_mbr_$corner.spef
 read_spef $views/loris_mbr_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name loris_mbr_$corner $views/loris_mbr_$corner.lib
+set model $views/loris_mbr_$corner.lib
+write_timing_model -library_name loris_mbr_$corner $model
 report_worst_slack -max
 report_worst_slack -min
+
+# DERATED CLOCK TO OUTPUT
+# The model writer takes the derates into the setup and hold arcs but leaves
+# them out of the clock-to-output arcs. Those are scaled here by the
+# constraints' own factors, so that every arc carries the derate of sign-off.
+# The scaling is exact while no SRAM lies on an output path, and the port
+# figures below show it if one does.
+set derates {}
+foreach line $kept {
+  if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} {
+    dict set derates $side $factor
+  }
+}
+if {[dict size $derates] != 2} {
+  error "the final constraints set no design-wide early and late derate"
+}
+set source [open $model]
+set lines [split [read $source] "\n"]
+close $source
+set side ""
+set table 0
+set scaled {}
+foreach line $lines {
+  if {[string match "*timing() \{*" $line]} {
+    set side ""
+  } elseif {[string match "*timing_type : rising_edge;*" $line]} {
+    set side late
+  } elseif {$side ne "" && [string match "*sdf_cond :*" $line]} {
+    set side early
+  } elseif {$side ne "" && [regexp {^\s*cell_(rise|fall)\(} $line]} {
+    set table 1
+  } elseif {$table && [regexp {^\s*\}\s*$} $line]} {
+    set table 0
+  } elseif {$table} {
+    set factor [dict get $derates $side]
+    regsub -all -- {-?[0-9]+(?:\.[0-9]+)?(?:e[-+]?[0-9]+)?} $line {[format %.2f [expr {\0 * $factor}]]} line
+    set line [subst -nobackslashes -novariables $line]
+  }
+  lappend scaled $line
+}
+set target [open $model w]
+puts -nonewline $target [join $scaled "\n"]
+close $target
 
 # CLOCK ARRIVAL
 # The port budgets count from the clock arrival at one register near the
@@ -79,6 +123,44 @@ foreach clock {clk cfg_clk} {
   puts $arrival [format "%s %.2f %.2f" $clock [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
 }
 close $arrival
+
+# PORT FIGURES
+# The timer's own setup, hold and clock-to-output figures of the ports, at
+# zero slew and no outside load, for the check of the model. An input's
+# figure is the required time at the port with no uncertainty, on paths that
+# start and end on the same clock.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set_input_transition 0 [all_inputs]
+set_load 0 [all_outputs]
+set figures [open $views/loris_mbr_${corner}_port_figures.txt w]
+foreach port [all_inputs -no_clocks] {
+  foreach edge {rise fall} {
+    foreach {side check} {max setup min hold} {
+      set end [lindex [find_timing_paths -${edge}_from $port -path_delay $side] 0]
+      if {$end eq "" || [get_property $end startpoint_clock] ne [get_property $end endpoint_clock]} {
+        continue
+      }
+      set clock [get_property $end endpoint_clock]
+      set required [get_property [lindex [get_property $end points] 0] required]
+      set figure [expr {$check eq "setup" ? [get_property $clock period] - $required : $required}]
+      puts $figures [format "%s %s %s %s %.2f" $check [get_full_name $port] [get_name $clock] $edge $figure]
+    }
+  }
+}
+foreach port [all_outputs] {
+  set clocks [get_property $port clock_domains]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  foreach edge {rise fall} {
+    foreach {side check} {min early max late} {
+      puts $figures [format "%s %s %s %s %.2f" $check [get_full_name $port] [get_name $clocks] $edge \
+        [get_property $port arrival_${side}_$edge]]
+    }
+  }
+}
+close $figures
 
 # VIEWS SHARED BY THE CORNERS
 if {$corner eq "slow"} {

@@ -54,6 +54,7 @@ vt-mix: finish
 # agree, and each revision's slow and fast models must hold the port budgets
 # that sign-off held. Every check runs before the verdict.
 HANDOFF_CHECKS = build/checks/handoff
+HANDOFF_BUILDS = build/flow
 HANDOFF_REVISIONS = base revb
 HANDOFF_CORNERS = slow fast
 
@@ -61,12 +62,14 @@ HANDOFF_CORNERS = slow fast
 handoff-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	status=0; \
-	$(PYTHON) scripts/compare_lef.py build/flow/base/views/loris_mbr.lef build/flow/revb/views/loris_mbr.lef \
+	$(PYTHON) scripts/compare_lef.py $(HANDOFF_BUILDS)/base/views/loris_mbr.lef $(HANDOFF_BUILDS)/revb/views/loris_mbr.lef \
 	  --report $(HANDOFF_CHECKS)/lef_base_revb.txt || status=1; \
 	for revision in $(HANDOFF_REVISIONS); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    $(PYTHON) scripts/liberty_ports.py build/flow/$$revision/views/loris_mbr_$$corner.lib --budgets constraints/func.sdc \
-	      --arrivals build/flow/$$revision/views/loris_mbr_$${corner}_clock_arrival.txt \
+	    views=$(HANDOFF_BUILDS)/$$revision/views; \
+	    $(PYTHON) scripts/liberty_ports.py $$views/loris_mbr_$$corner.lib --budgets constraints/func.sdc \
+	      --arrivals $$views/loris_mbr_$${corner}_clock_arrival.txt \
+	      --port-figures $$views/loris_mbr_$${corner}_port_figures.txt \
 	      --report $(HANDOFF_CHECKS)/ports_$${revision}_$$corner.txt --rst $(HANDOFF_CHECKS)/ports_$${revision}_$$corner.rst \
 	      || status=1; \
 	  done; \

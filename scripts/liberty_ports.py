@@ -20,6 +20,13 @@ INPUT_CHECKS = {"setup_rising": "setup", "recovery_rising": "setup", "hold_risin
 # Timing types that the model may carry and that no port budget judges
 PASSED_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 
+# The model's late clock-to-output arcs come out up to 1 ps above the timer's
+# arrival. The derate moves each port figure by at least 5% of the clock
+# tree, about 8 ps at FF, so a model without it stands out.
+FIGURE_TOLERANCE_PS = 2.0
+FIGURE_CHECKS = ("setup", "hold", "early", "late")
+SHOWN_FIGURE_FAULTS = 10
+
 
 class Unparsed(Exception):
     pass
@@ -555,7 +562,11 @@ def judge(model, constraints, clocks, slew):
         worst = {}
         timed = set()
         for port in ports:
+            # The model's load index counts the port's own pin capacitance,
+            # as a top's timer does, so the constraints' load is read on top.
             load = constraints.load(port, "output")
+            if group["kind"] == "output":
+                load += model.pins[port]["capacitance"] * model.capacitance_scale
             for related, kind, tables in model.arcs(port, slew, load):
                 if kind in PASSED_TYPES:
                     continue
@@ -572,12 +583,8 @@ def judge(model, constraints, clocks, slew):
                         budget = group["min"] - constraints.uncertainty.get((related, "hold"), 0.0) - hold_window
                         entries = [("hold", budget, figure - clocks[group["clock"]]["early"], True)]
                 elif group["kind"] == "output" and kind == "rising_edge":
-                    # The model's clock-to-output arcs come out without the
-                    # derates, while its setup and hold arcs have them. A top
-                    # derates them as it does any cell, and so does this check.
                     setup_window, hold_window = windows(constraints.clocks[related], constraints.clocks[group["clock"]])
                     delays = [value for key, value in tables.items() if key.startswith("cell_")]
-                    delays = [min(delays) * constraints.derates["early"], max(delays) * constraints.derates["late"]]
                     reference = clocks[group["clock"]]
                     late = setup_window - constraints.uncertainty.get((group["clock"], "setup"), 0.0) - group["max"]
                     early = hold_window + constraints.uncertainty.get((group["clock"], "hold"), 0.0) - group["min"]
@@ -600,6 +607,47 @@ def judge(model, constraints, clocks, slew):
                 f"{group['clock']} to {related}" if group["kind"] == "input" else f"{related} to {group['clock']}")
             rows.append({"group": group, "ports": ports, "timed": timed, "clock": clock, "check": check, **entry})
     return rows, covered
+
+
+def port_figures(path, model):
+    """The timer's figures that the model does not reproduce, and how many were compared."""
+    faults = []
+    compared = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            check, port, clock, edge, figure = fields
+            figure = float(figure)
+            if check not in FIGURE_CHECKS or edge not in ("rise", "fall"):
+                raise ValueError
+        except ValueError:
+            raise SystemExit(f"liberty_ports: {path} line {number}: '{line}' is not 'CHECK PORT CLOCK EDGE PS'")
+        label = f"{check} {port} {clock} {edge}"
+        if port not in model.pins:
+            faults.append(f"{label}: the model has no pin {port}")
+            continue
+        # The figures are the timer's at zero slew and no outside load. The
+        # model's load index counts the port's own pin capacitance, so that
+        # is where an output is read.
+        load = model.pins[port]["capacitance"] * model.capacitance_scale if check in ("early", "late") else 0.0
+        values = []
+        for related, kind, tables in model.arcs(port, 0.0, load):
+            table = f"{edge}_constraint" if check in ("setup", "hold") else f"cell_{edge}"
+            wanted = INPUT_CHECKS.get(kind) == check if check in ("setup", "hold") else kind == "rising_edge"
+            if related == clock and wanted and table in tables:
+                values.append(tables[table])
+        if not values:
+            faults.append(f"{label}: the model has no such arc")
+            continue
+        value = min(values) if check == "early" else max(values)
+        compared += 1
+        if abs(value - figure) > FIGURE_TOLERANCE_PS:
+            faults.append(f"{label}: the model gives {value:.1f} ps, the timer {figure:.1f} ps")
+    if not compared:
+        faults.append(f"{path} gives no figure that the model has")
+    return faults, compared
 
 
 def table_lines(rows, clocks, constraints, uncovered):
@@ -631,12 +679,14 @@ def main():
                         help="functional constraints whose input and output delays give the budgets")
     parser.add_argument("--arrivals", required=True,
                         help="early and late arrival at each clock's reference register, a line 'CLOCK EARLY LATE' each")
+    parser.add_argument("--port-figures", required=True,
+                        help="the timer's own setup, hold and clock-to-output figures of ports, a line 'CHECK PORT CLOCK EDGE PS' each")
     parser.add_argument("--slew", type=float, default=DEFAULT_SLEW_PS, help="pin slew in ps at which arcs are read")
     parser.add_argument("--report", help="also write the text table here")
     parser.add_argument("--rst", help="also write the table here as an rst list-table")
     args = parser.parse_args()
 
-    for name in (args.liberty, args.budgets, args.arrivals):
+    for name in (args.liberty, args.budgets, args.arrivals, args.port_figures):
         if not pathlib.Path(name).is_file():
             raise SystemExit(f"liberty_ports: {name} does not exist")
     try:
@@ -647,13 +697,15 @@ def main():
         model = Model(read_liberty(pathlib.Path(args.liberty)))
         clocks = reference_arrivals(pathlib.Path(args.arrivals), model, args.slew, constraints.clocks)
         rows, covered = judge(model, constraints, clocks, args.slew)
+        figure_faults, compared = port_figures(pathlib.Path(args.port_figures), model)
     except Unparsed as fault:
         raise SystemExit(f"liberty_ports: FAIL {args.liberty}: {fault}")
     uncovered = sorted(name for name, pin in model.pins.items() if name not in covered and not pin["clock"])
 
     # CLOCK PINS
     lines = [f"model {model.name} ({model.cell}), arcs read at {args.slew:g} ps slew and the constraints' output load, "
-             f"clock to output derated by {constraints.derates['early']:g} early and {constraints.derates['late']:g} late"]
+             f"setup, hold and clock-to-output arcs taken with the derates of {constraints.derates['early']:g} early and "
+             f"{constraints.derates['late']:g} late in them"]
     for clock, tree in clocks.items():
         lines.append(f"clock {clock}: period {constraints.clocks[clock]:.1f} ps, pin capacitance {tree['capacitance']:.3f} fF, "
                      f"tree latency min {tree['min']:.1f} max {tree['max']:.1f} ps, budgets count from its "
@@ -664,6 +716,10 @@ def main():
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in [header] + body]
 
+    # PORT FIGURES
+    lines.append(f"port figures: {compared} of the timer's figures compared, {len(figure_faults)} off by more "
+                 f"than {FIGURE_TOLERANCE_PS:g} ps")
+
     faults = [f"{row['group']['label']} ({row['group']['kind']}s): no arc in the model" for row in rows
               if row["margin"] is None]
     faults += [f"{row['group']['label']} ({row['group']['kind']}s) {row['clock']} {row['check']}: {row['port']} "
@@ -671,6 +727,9 @@ def main():
                if row["margin"] is not None and row["margin"] < 0]
     faults += [f"{clock}: the model's minimum period {tree['period']:.1f} ps is over {constraints.clocks[clock]:.1f} ps"
                for clock, tree in clocks.items() if tree.get("period", 0) > constraints.clocks[clock]]
+    faults += figure_faults[:SHOWN_FIGURE_FAULTS]
+    if len(figure_faults) > SHOWN_FIGURE_FAULTS:
+        faults.append(f"{len(figure_faults) - SHOWN_FIGURE_FAULTS} more port figures differ from the model")
     lines += [f"FAIL {fault}" for fault in faults] or ["LIBERTY PORTS PASS"]
     if faults:
         lines.append("LIBERTY PORTS FAIL")

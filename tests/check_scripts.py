@@ -212,6 +212,22 @@ def small_liberty(work, name, changes=None, without=()):
     return target
 
 
+def small_port_figures(work, name, changes=None):
+    """The timer's figures of the small model's ports, with the derates. At
+    zero slew the small tables give each figure less 10 ps, and an output's
+    less 9.4 ps at its own 0.6 fF."""
+    lines = []
+    for port, (direction, clock, late, early) in dict(SMALL_PORTS, **(changes or {})).items():
+        for edge in ("rise", "fall"):
+            if direction == "input":
+                lines += [f"setup {port} {clock} {edge} {late - 10:.2f}", f"hold {port} {clock} {edge} {early - 10:.2f}"]
+            else:
+                lines += [f"early {port} {clock} {edge} {early - 9.4:.2f}", f"late {port} {clock} {edge} {late - 9.4:.2f}"]
+    target = work / name
+    target.write_text("\n".join(lines) + "\n")
+    return target
+
+
 def small_arrivals(work):
     target = work / "small_arrivals.txt"
     target.write_text(SMALL_ARRIVALS)
@@ -391,19 +407,32 @@ def cases(args, work):
     liberty_ports = SCRIPTS / "liberty_ports.py"
 
     def liberty_good():
-        return [PYTHON, liberty_ports, small_liberty(work, "small.lib"), "--arrivals", small_arrivals(work)]
+        return [PYTHON, liberty_ports, small_liberty(work, "small.lib"), "--arrivals", small_arrivals(work),
+                "--port-figures", small_port_figures(work, "small_figures.txt")]
 
     def liberty_late_output():
-        late = small_liberty(work, "late_output.lib", {"rp_out_valid": ("output", "clk", 700, 300)})
-        return [PYTHON, liberty_ports, late, "--arrivals", small_arrivals(work)]
+        changes = {"rp_out_valid": ("output", "clk", 700, 300)}
+        late = small_liberty(work, "late_output.lib", changes)
+        return [PYTHON, liberty_ports, late, "--arrivals", small_arrivals(work),
+                "--port-figures", small_port_figures(work, "late_output_figures.txt", changes)]
 
     def liberty_no_clock():
         bare = small_liberty(work, "no_cfg_clk.lib", without=("cfg_clk",))
-        return [PYTHON, liberty_ports, bare, "--arrivals", small_arrivals(work)]
+        return [PYTHON, liberty_ports, bare, "--arrivals", small_arrivals(work),
+                "--port-figures", small_port_figures(work, "small_figures.txt")]
+
+    # Setup and hold with the derates, clock to output without
+    def liberty_mixed():
+        underated = {port: (direction, clock, late / 1.05, early / 0.95)
+                     for port, (direction, clock, late, early) in SMALL_PORTS.items() if direction == "output"}
+        mixed = small_liberty(work, "mixed.lib", underated)
+        return [PYTHON, liberty_ports, mixed, "--arrivals", small_arrivals(work),
+                "--port-figures", small_port_figures(work, "small_figures.txt")]
 
     yield ("liberty_ports", "pass", "LIBERTY PORTS PASS", liberty_good)
-    yield ("liberty_ports", "fail", "clock to output, late: rp_out_valid misses its budget by 66.1 ps", liberty_late_output)
+    yield ("liberty_ports", "fail", "clock to output, late: rp_out_valid misses its budget by 31.7 ps", liberty_late_output)
     yield ("liberty_ports", "fail", "clock cfg_clk of the constraints is no clock pin of the model", liberty_no_clock)
+    yield ("liberty_ports", "fail", "late rp_out_valid clk rise: the model gives 371.6 ps, the timer 390.6 ps", liberty_mixed)
 
 
 def main():
