@@ -118,7 +118,9 @@ signoff:
 own-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) clock-report
+	$(MAKE) -o views clock-report VARIANT=revb
 	$(MAKE) vt-mix
+	$(MAKE) -o finish vt-mix VARIANT=revb
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift SCAN_NETLIST=build/flow/revb/6_final.v RESULTS=build/flow/revb
 	$(MAKE) x-check
