@@ -44,7 +44,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # A trial update shows which drivers it buffers. Each such driver takes the
 # strongest cell of its own function and footprint (a larger drive or a
 # faster threshold), so that it keeps its place, and the trial is taken back.
-# Base drivers are sized in the layout, new ones in the netlist.
+# Base drivers are sized in the layout, new ones in the netlist, where they
+# have no place yet and may take a wider cell.
 set eco_drive_rank {xp33 xp5 xp67 x1 x1p5 x2 x3 x4 x4f x5 x6 x6f x8 x10 x12 x12f x16f}
 set eco_flavour_rank {L R SL}
 
@@ -55,7 +56,7 @@ proc eco_cell_parts {name} {
   return [list $stem x$drive $flavour]
 }
 
-proc eco_strongest_twin {master} {
+proc eco_strongest_twin {master same_width} {
   global eco_drive_rank eco_flavour_rank dont_use_cells
   set parts [eco_cell_parts [$master getName]]
   if {$parts eq {}} { return "" }
@@ -66,7 +67,7 @@ proc eco_strongest_twin {master} {
     foreach other [$library getMasters] {
       set other_parts [eco_cell_parts [$other getName]]
       if {$other_parts eq {} || [lindex $other_parts 0] ne $stem} continue
-      if {[$other getWidth] != [$master getWidth]} continue
+      if {$same_width && [$other getWidth] != [$master getWidth]} continue
       lassign $other_parts - other_drive other_flavour
       if {$other_drive ne $drive} {
         set barred 0
@@ -101,7 +102,7 @@ proc eco_slew_drivers {netlist} {
     foreach pin [$net getITerms] {
       if {![$pin isOutputSignal]} continue
       set driver [$pin getInst]
-      set twin [eco_strongest_twin [$driver getMaster]]
+      set twin [eco_strongest_twin [$driver getMaster] [dict exists $eco_present [$driver getName]]]
       if {$twin ne ""} { dict set drivers [$driver getName] $twin }
     }
   }
