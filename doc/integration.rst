@@ -142,8 +142,8 @@ The port budgets of the constraints (meshlet 315 ps, replay 405 ps, AXI4
 495 ps, AXI4-Lite 900 ps outside the block) were met at sign-off in every
 mode. ``make handoff-check`` reads each revision's slow and fast timing model
 and compares its setup, hold and clock-to-output arcs with the same budgets,
-counted from the clock arrival file. The smallest margins of the slow models
-of the layouts built at commit ``bc35b5a``:
+counted from the clock arrival file. The smallest margins of the layouts
+built at commit ``4f4cc8d`` (run 012):
 
 .. list-table:: Smallest margin of each port group in ps, base / revision B
    :header-rows: 1
@@ -154,39 +154,42 @@ of the layouts built at commit ``bc35b5a``:
      - Output late, SS
      - Output early, FF
    * - Meshlet stream (``clk``)
-     - +249.3 / +249.3
-     - +24.2 / +23.9
-     - +91.0 / +69.0
-     - +71.6 / +71.3
+     - +211.1 / +212.7
+     - +24.4 / +24.3
+     - +94.5 / +94.8
+     - +76.9 / +76.8
    * - Replay (``clk``)
-     - +68.9 / +68.9
-     - +27.1 / +26.7
-     - +74.9 / +70.9
-     - +40.3 / +40.0
+     - +60.1 / +61.6
+     - +27.4 / +27.4
+     - +89.0 / +89.0
+     - +45.6 / +45.5
    * - AXI4 master (``clk``)
-     - +35.3 / +35.3
-     - +20.4 / +20.1
-     - +95.9 / +95.8
-     - +40.7 / +40.3
+     - +36.0 / +37.6
+     - +24.6 / +24.5
+     - +70.9 / +72.6
+     - +40.1 / +39.9
    * - AXI4-Lite slave (``cfg_clk``)
-     - +621.5 / +621.5
-     - +16.1 / +16.1
-     - +495.8 / +494.6
-     - +54.2 / +54.2
+     - +632.3 / +632.1
+     - +12.4 / +12.4
+     - +473.7 / +474.0
+     - +51.8 / +51.9
    * - Scan chains 1 to 15 (``clk``)
-     - +116.1 / +116.1
-     - +25.6 / +25.3
-     - +144.7 / +144.8
-     - +35.3 / +35.0
+     - +123.1 / +124.7
+     - +24.0 / +23.9
+     - +114.9 / +116.5
+     - +36.7 / +36.6
 
-The models carry the clock tree's latency as well. At SS the ``clk`` pin's
-latency runs from 236.0 to 279.0 ps in the base and from 218.6 to 279.1 ps in
-revision B, and at FF from 157.2 to 189.2 ps in the base. The pin
-capacitance of ``clk`` is 2.955 fF at SS and 3.451 fF at FF in both
-revisions. Against flat timing with the sign-off constraints, the models
-read inputs 5 to 11 ps better, because the constraints' input driving cell is
-not in them, and outputs 9 to 20 ps worse, because clock-path pessimism is
-not removed in them.
+Output arcs are read at the constraints' load of 5 fF on top of the port's
+own pin capacitance, as a top's timer adds them. The models carry the clock
+tree's latency as well. At SS the ``clk`` pin's latency runs from 225.9 to
+271.6 ps in the base and from 207.6 to 272.0 ps in revision B, and at FF from
+155.2 to 185.6 ps in the base and from 146.3 to 185.8 ps in revision B. The
+pin capacitance of ``clk`` is 2.685 fF at SS and 3.180 fF at FF in both
+revisions. On the release 1.0 models, flat timing with the sign-off
+constraints read inputs 5 to 11 ps worse than the models, because the
+constraints' input driving cell is not in them, and outputs 9 to 20 ps
+better, because clock-path pessimism is not removed in them. That comparison
+was not made again on these models.
 
 AXI4 master
 -----------
