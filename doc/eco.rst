@@ -823,11 +823,57 @@ buffers on 6 nets, where no cell of the driver's footprint was strong enough
 (the full adders have a single size). Run 13 repeated the same count and
 slacks as on the first machine, so the flow repeats exactly at eight threads.
 
+Eighth attempt, on the recovered base
+-------------------------------------
+
+Release 1.1 rebuilt the base with a fanout rule of 32 loads and a clock tree
+at a leaf slew of 45 ps (runs 012 and 013). On its first version the
+unchanged update added or moved 303 instances. Two fanout buffers sat on
+nets that the patch took past the base's fanout rule, and three of the eight
+slew buffers on nets of 32 data pins driven by cells that the update had
+made, whose strongest twin of the same width was not strong enough.
+
+* The ECO session lifts the fanout rule, which serves the base's placement
+  alone.
+* A new driver that the slew round's trial buffers may take a wider cell in
+  the netlist, where it has no place yet. Base drivers keep their width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Change
+     - Added or moved
+     - Setup, hold (ps)
+   * - tree at 40 ps
+     - seventh attempt unchanged
+     - 303 (282 added, 21 moved)
+     - not judged
+   * - tree at 40 ps
+     - fanout rule lifted
+     - 301 (280 added, 21 moved)
+     - not judged
+   * - tree at 40 ps
+     - and wider new drivers (21 drivers: 11 sized in the layout, 10 in the
+       netlist)
+     - 298 (277 added, 21 moved)
+     - +3.0, +9.6
+   * - tree at 45 ps
+     - the same
+     - **298 (273 added, 25 moved)**
+     - **+15.1, +6.0**
+
+The moved cells are base cells that the update's timing repair sized to a
+wider cell, shifted by one to ten sites. Limiting that repair to cells of
+the same footprint changed nothing, since the kit's libraries give no cell a
+footprint.
+
 Open points
 -----------
 
-* The limit is met with 13 instances in hand. The update's spread between
-  runs is 3 to 25 cells for small changes, so a later change of the patch
+* The limit is met with 2 instances in hand on the recovered base (13 on
+  the base of release 1.0). The update's spread between runs is 3 to 25
+  cells for small changes, so a later change of the patch or of the base
   can use up that margin.
 * The counter's read path takes two cells a bit (an inverter for ``Q``,
   since no scan flop has a ``Q`` output, and the OR into the read data).
