@@ -165,6 +165,40 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 422 instances added or moved
      - run ``revb-001``: 24 checks pass (frozen, equivalence, slack, DRC,
        LVS, IR and the rest), constraint audits not run
+   * - 012
+     - release 1.0 traced; fanout rule, tree at 40 ps, no setup margin at
+       the tree
+     - views
+     - +4.6
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 31,442
+     - ``base-012a``: 22 checks pass, stopped before the constraint audits
+       ended; 27.1 mW outside the macros, over the goal of 26.5 mW
+   * - 012
+     - tree at 45 ps
+     - views
+     - +6.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 31,401
+     - ``base-012``: SIGNOFF PASS, 29 checks, recorded; 26.3 mW outside
+       the macros
+   * - 013
+     - revision B on the run 012 base
+     - ECO
+     - +15.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 298 instances added or moved
+     - slack check alone: setup +33.1 ps at SS, hold +3.8 ps at FF; whole
+       run not yet made
 
 Cell area includes the macros from run 002 on. Sign-off run ``base-004`` was
 stopped by the kernel's out-of-memory killer after 22 minutes, while the
@@ -174,6 +208,6 @@ alone as ``base-005``. Earlier, ``base-001`` was stopped the same way. A
 sign-off run needs about 12 GB for its own process and must run alone. Sign-off runs are named by
 their output folder under ``build/signoff`` (run 004: ``base-003``, run 005:
 ``base-004``, run 006: ``base-007`` and ``base-009``, revision B: ``revb-001``,
-run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``). Run 007 gives
+run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``, run 012: ``base-012a`` and ``base-012``, run 013: ``revb-013``). Run 007 gives
 its figures at global routing without repair, so its WNS is not comparable
 with the routed runs.
