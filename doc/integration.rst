@@ -207,17 +207,23 @@ Power and IR drop
 -----------------
 
 The power at the sustained workload (bench run ``workload``, 7,278 ns of
-activity, typical corner) is 193.4 mW in the base. The 24 SRAM macros take
-164.0 mW of it at the specification's macro powers, the clock network 15.5 mW
-and leakage 3.4 mW, so the figure is an estimate that rests on the macro
-powers. Glitch power is left out, because the activity comes from a
-simulation without cell delays.
+activity, typical corner) is 190.3 mW in the base (run 012). The 24 SRAM
+macros take 164.0 mW of it in two parts. Their Liberty models give 122.8 mW
+at the workload's activity, as the sign-off power run's list of instances
+shows, and the specification's macro powers add 41.2 mW on top (1.2 mW for
+each of the 16 register files, 2.0 mW for each of the four 256 x 64
+memories and 3.5 mW for each of the four 256 x 128 memories). Both parts are
+estimates, because the models are the kit's example SRAM views. The standard
+cells take 26.3 mW: the clock network 12.6 mW, the registers 9.8 mW and
+other logic 3.9 mW, with 0.2 mW of leakage among them. Glitch power is left
+out, because the activity comes from a simulation without cell delays.
 
 The static IR drop of the block, with the supply fed over its own M9 straps,
-is 1.46% on VDD (10.2 mV of 0.7 V) and 1.29% on VSS (9.0 mV). The drops of
-the levels add, so of the chip's budget of 2% a rail the block uses 73% on
-VDD and 65% on VSS. The top's grid must deliver the supply to the block's M9
-straps within the remaining 0.54% on VDD (3.8 mV) and 0.71% on VSS (5.0 mV),
+is 1.54% on VDD (10.8 mV of 0.7 V) and 1.12% on VSS (7.8 mV) in the base
+(sign-off run ``base-012``). The drops of the levels add, so of the chip's
+budget of 2% a rail the block uses 77% on VDD and 56% on VSS. The top's grid
+must deliver the supply to the block's M9 straps within the remaining 0.46%
+on VDD (3.2 mV) and 0.88% on VSS (6.2 mV),
 measured at the block's straps under this power.
 
 Pins and floorplan
