@@ -59,3 +59,110 @@ exit 0.
    * - Router DRC
      - 0
      - 0
+
+Sign-off
+--------
+
+The whole sign-off run of revision B on this base (``revb-013``, eight
+cores, with ``--record``) ended with SIGNOFF PASS in 50.7 minutes: 30 checks
+passed, and antenna, levels, faults and record had nothing to judge, each
+with the command's reason. It wrote revision B's row of
+``runs/signoff.csv``. Excerpt of its log::
+
+    PASS  frozen       6 of 6 items passed, 350 s
+            note: clock_tree: frozen.except allows 20 changes
+    PASS  equiv        6 of 6 items passed, 403 s
+    PASS  slack        36 of 36 items passed, 414 s
+    PASS  power        4 of 4 items passed, 1214 s
+    PASS  gatesim      24 of 24 items passed, 2280 s
+    PASS  ir           2 of 2 items passed, 2330 s
+    PASS  drc          3 of 3 items passed, 2512 s
+    PASS  mutants      2 of 2 items passed, 2683 s
+    SIGNOFF PASS loris_mbr-revb: 30 passed; not applicable: antenna, levels, faults, record
+
+``make own-checks`` on the same build passed on both revisions in 10.9
+minutes at four threads, beside the sign-off run. Before and after, on the
+sign-off figures of ``revb-008`` (release 1.0) and ``revb-013``, the own
+clock report and the cell classes of each final DEF (``--base`` the base's
+DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 010)
+     - Run 013
+   * - Flops and latches
+     - 30,805
+     - 30,805
+   * - Logic from synthesis
+     - 54,676
+     - 56,018
+   * - Clock gates
+     - 1,907
+     - 1,907
+   * - Clock buffers
+     - 1,015
+     - 451
+   * - Tie cells
+     - 60
+     - 62
+   * - Port buffers
+     - 1,109
+     - 1,109
+   * - Setup repair buffers and rebuilt logic
+     - 23,071
+     - 10,042 (8,729 buffers, 1,313 rebuilt)
+   * - Slew, load and fanout repair buffers
+     - 23
+     - 21
+   * - Hold buffers
+     - 3,261
+     - 3,479
+   * - Added by the ECO
+     - 273
+     - 273
+   * - Placed cells
+     - 116,200
+     - 104,167
+   * - Cell area, macros included (um2)
+     - 19,990.5
+     - 19,064.9
+   * - Power, all / macros (mW)
+     - 193.40 / 163.97
+     - 190.29 / 163.97
+   * - Clock network, registers, other logic (mW)
+     - 15.5, 10.0, 3.9
+     - 12.66, 9.80, 3.86
+   * - Power outside the macros (mW)
+     - 29.4
+     - 26.3
+   * - Leakage, all cells (mW)
+     - 3.4
+     - 3.33
+   * - Setup at SS; hold at SS and FF (ps)
+     - +28.3; +32.7, +13.7
+     - +33.1; +35.0, +3.8
+   * - ``clk`` insertion and skew at SS (own clock report)
+     - 291.4 ps, 51.4 ps
+     - 281.8 ps, 44.4 ps
+   * - ``clk`` insertion and skew at FF
+     - 193.5 ps, 33.2 ps
+     - 193.3 ps, 33.0 ps
+   * - SLVT share
+     - 17.8%
+     - 8.8%
+   * - Utilization after routing
+     - 67.2%
+     - 65.4%
+   * - Static IR drop, VDD and VSS
+     - 1.45%, 1.28%
+     - 1.54%, 1.12%
+   * - ECO instances added or moved
+     - 287
+     - 298
+
+Hold at FF has 3.8 ps in hand, against 14.2 ps in the base: the update's
+own hold repair ends at a smaller margin than the base's flow. The
+sign-off figure is above zero and no limit asks for more, but it is the
+figure of revision B nearest its limit after the ECO count.

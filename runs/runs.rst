@@ -197,8 +197,8 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 0
      - 0
      - 298 instances added or moved
-     - slack check alone: setup +33.1 ps at SS, hold +3.8 ps at FF; whole
-       run not yet made
+     - ``revb-013``: SIGNOFF PASS, 30 checks, recorded; 26.3 mW outside
+       the macros
 
 Cell area includes the macros from run 002 on. Sign-off run ``base-004`` was
 stopped by the kernel's out-of-memory killer after 22 minutes, while the
