@@ -83,28 +83,29 @@ pins of the flops and macros, without the top's driver:
      - Revision B, SS
      - Revision B, FF
    * - ``clk`` insertion, min / mean / max (ps)
-     - 258.6 / 277.8 / 291.2
-     - 167.5 / 182.7 / 193.3
-     - 240.0 / 278.0 / 291.4
-     - 160.3 / 182.8 / 193.5
+     - 253.4 / 268.8 / 281.6
+     - 167.8 / 179.1 / 192.1
+     - 237.4 / 269.1 / 281.8
+     - 160.3 / 179.3 / 193.3
    * - ``clk`` skew (ps)
-     - 32.6
-     - 25.8
-     - 51.4
-     - 33.2
+     - 28.2
+     - 24.2
+     - 44.4
+     - 33.0
    * - ``cfg_clk`` insertion, mean (ps)
-     - 296.2
-     - 184.5
-     - 296.2
-     - 184.5
+     - 278.9
+     - 176.4
+     - 279.8
+     - 176.8
 
-The figures are those of the clock report (``make clock-report``) on the
-views of the layouts built at commit ``bc35b5a``. The plan allows 380 ps of
-insertion at SS, so that the block balances with the shader cores. The 20
-flops that revision B adds join existing leaves of the tree, and the
-earliest of them sets revision B's minimum, which widens its skew. The top
-balances the block to the mean insertion, which differs by 0.2 ps between the
-revisions.
+The figures are those of the clock report (``make clock-report``, run by
+``make own-checks``) on the views of release 1.1, built at commit
+``7317918`` (runs 012 and 013). The plan allows 380 ps of insertion at SS,
+so that the block balances with the shader cores. The 20 flops that
+revision B adds join existing leaves of the tree, and the earliest of them
+sets revision B's minimum, which widens its skew. The top balances the block
+to the mean insertion, which differs by 0.3 ps at SS and 0.2 ps at FF
+between the revisions.
 
 Resets
 ------
@@ -142,8 +143,8 @@ The port budgets of the constraints (meshlet 315 ps, replay 405 ps, AXI4
 495 ps, AXI4-Lite 900 ps outside the block) were met at sign-off in every
 mode. ``make handoff-check`` reads each revision's slow and fast timing model
 and compares its setup, hold and clock-to-output arcs with the same budgets,
-counted from the clock arrival file. The smallest margins of the layouts
-built at commit ``4f4cc8d`` (run 012):
+counted from the clock arrival file. The smallest margins that it reports
+on the views of release 1.1 (commit ``7317918``):
 
 .. list-table:: Smallest margin of each port group in ps, base / revision B
    :header-rows: 1
@@ -154,42 +155,42 @@ built at commit ``4f4cc8d`` (run 012):
      - Output late, SS
      - Output early, FF
    * - Meshlet stream (``clk``)
-     - +211.1 / +212.7
-     - +24.4 / +24.3
-     - +94.5 / +94.8
-     - +76.9 / +76.8
+     - +257.4 / +256.8
+     - +16.4 / +16.1
+     - +74.2 / +72.4
+     - +94.3 / +94.0
    * - Replay (``clk``)
-     - +60.1 / +61.6
-     - +27.4 / +27.4
-     - +89.0 / +89.0
-     - +45.6 / +45.5
+     - +75.6 / +75.0
+     - +21.7 / +21.4
+     - +52.3 / +48.6
+     - +43.2 / +42.9
    * - AXI4 master (``clk``)
-     - +36.0 / +37.6
-     - +24.6 / +24.5
-     - +70.9 / +72.6
-     - +40.1 / +39.9
+     - +43.3 / +42.8
+     - +16.1 / +15.8
+     - +71.0 / +70.6
+     - +38.7 / +38.3
    * - AXI4-Lite slave (``cfg_clk``)
-     - +632.3 / +632.1
-     - +12.4 / +12.4
-     - +473.7 / +474.0
-     - +51.8 / +51.9
+     - +615.6 / +615.3
+     - +15.4 / +15.6
+     - +477.3 / +477.0
+     - +56.1 / +56.1
    * - Scan chains 1 to 15 (``clk``)
-     - +123.1 / +124.7
-     - +24.0 / +23.9
-     - +114.9 / +116.5
-     - +36.7 / +36.6
+     - +113.9 / +113.3
+     - +15.1 / +14.8
+     - +106.2 / +105.7
+     - +41.7 / +41.4
 
 Output arcs are read at the constraints' load of 5 fF on top of the port's
 own pin capacitance, as a top's timer adds them. The models carry the clock
-tree's latency as well. At SS the ``clk`` pin's latency runs from 225.9 to
-271.6 ps in the base and from 207.6 to 272.0 ps in revision B, and at FF from
-155.2 to 185.6 ps in the base and from 146.3 to 185.8 ps in revision B. The
-pin capacitance of ``clk`` is 2.685 fF at SS and 3.180 fF at FF in both
+tree's latency as well. At SS the ``clk`` pin's latency runs from 226.6 to
+268.8 ps in the base and from 210.2 to 269.1 ps in revision B, and at FF from
+155.4 to 187.7 ps in the base and from 146.8 to 189.0 ps in revision B. The
+pin capacitance of ``clk`` is 3.081 fF at SS and 3.577 fF at FF in both
 revisions. On the release 1.0 models, flat timing with the sign-off
 constraints read inputs 5 to 11 ps worse than the models, because the
 constraints' input driving cell is not in them, and outputs 9 to 20 ps
 better, because clock-path pessimism is not removed in them. That comparison
-was not made again on these models.
+was not made again on the models of release 1.1.
 
 AXI4 master
 -----------
@@ -207,7 +208,8 @@ Power and IR drop
 -----------------
 
 The power at the sustained workload (bench run ``workload``, 7,278 ns of
-activity, typical corner) is 190.3 mW in the base (run 012). The 24 SRAM
+activity, typical corner) is 190.3 mW in the base (run 012), and the same
+in revision B (7,244 ns, run 013). The 24 SRAM
 macros take 164.0 mW of it in two parts. Their Liberty models give 122.8 mW
 at the workload's activity, as the sign-off power run's list of instances
 shows, and the specification's macro powers add 41.2 mW on top (1.2 mW for
