@@ -364,6 +364,17 @@ inputs rose by 461, with the macros' clock arrival at SS the same as before
 (257.9 to 279.1 ps against 258.6 to 278.2 ps) and the flow's 15 ps of extra
 hold margin there unchanged. That rise was not traced further.
 
+The same trace, made again on the working build of release 1.1 (commit
+``7317918``), finds 9,903 of the 10,077 setup buffers and rebuilt cells with
+45 ps or more of setup slack at their output on the extracted layout: 5,632
+buffers made at placement, 2,741 at the tree stage and 215 on the routes,
+and 1,315 rebuilt cells. 3,270 of the placement's buffers build the trees of
+the fanout rule on logic nets, such as 56 buffers for one net of 1,081 loads.
+Slack at a buffer's output says only that its paths have room, not that the
+buffer can go: its driver would then take the load. A step that takes out
+such buffers where the slack stays positive was not tried, and is the
+largest source of cells that the trace leaves open.
+
 Sign-off
 --------
 
