@@ -250,6 +250,18 @@ Each of these was judged at the tree stage or after routing and left out:
   tree stage: 4,010 hold buffers against 3,892, and 111,744 cells placed
   against 111,622 with taps.
 
+After release 1.1 was built, two more changes were judged at the tree stage
+on its placement, against movable cell area 18,907 um2 and setup at SS
++2.7 ps there:
+
+* Placement and setup repair set to give slack beyond the target for area
+  and power, in every layout session: 19,476 um2 and -0.1 ps.
+* A fanout rule of 64 loads in place of 32, to halve the trees on logic
+  nets: 18,747 um2 after placement against 18,982, but 19,205 um2 and
+  +1.3 ps after the tree stage, whose setup repair then did more.
+
+Both did worse and were left out.
+
 Smaller gating groups would also have cut cells at synthesis
 (at least 8 bits a gate: 84,513 cells), but with 3,781 clock gates against 1,907.
 Each gate's clock pin toggles every cycle, so we did not route it.
