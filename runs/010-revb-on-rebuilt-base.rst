@@ -74,9 +74,9 @@ back and updates the layout again:
 
 The 18 drivers with a stronger twin were sized: 11 base cells in the layout
 and 7 new cells in the netlist. Both proofs of ``make eco-equiv`` end with
-exit 0 on the kept layout::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; ...
+exit 0 on the kept layout, each with the verdict that the two designs are
+equivalent, with the scan enable and test mode held at 0 (the tools' notes,
+section Log excerpts, give the line).
 
 The first proves the revised synthesis against the patched RTL, the second
 the ECO netlist against the revised synthesis. The four-state netlist check

@@ -10,10 +10,9 @@ The first clean rebuild was made from a fresh clone of commit ``bc35b5a``
 with an empty stage cache (``STAGE_CACHE`` pointed at a new folder) by one call of
 ``make signoff`` with eight threads. Its build part took 22.9 minutes: the
 base from synthesis to GDS and views, revision B by ``make eco`` on the routed
-base, its views, and both equivalence proofs of ``make eco-equiv``::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+base, its views, and both equivalence proofs of ``make eco-equiv``, which
+ended with exit 0 and the verdict equivalent (the tools' notes, section Log
+excerpts).
 
 The call then stopped at the first sign-off run, which refuses to record
 figures in a release run::

@@ -87,12 +87,35 @@ so that its tree is built and the shift paths get hold repair in the same
 session. Nothing planned that tree. Timing-driven placement and then setup
 repair buffered it piece by piece, 2.4 scan flops a buffer, and the scan
 enable pins were the worst endpoints in most rounds of the tree stage's
-repair::
+repair (the tools' notes, section Log excerpts, give the rows):
 
-       Iter   | Removed | Resized | Inserted | ...  |    WNS   |    TNS     |  Viol  |  Worst
-            0 |       0 |       0 |        0 | ...  | -339.407 |  -118838.5 |   6304 | u_replay.walker_state\[3\]\[0\]$_DFFE_PP_/D
-           4b |    4804 |   89772 |     9002 | ...  |  -34.078 |  -163897.1 |   9897 | clockgate$_168/SE
-           6b |    6158 |  103782 |    12071 | ...  |  -22.349 |  -122507.3 |   9467 | u_replay.tag_block\[200\]\[0\]$_DFFE_PP_/SE
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Buffers in
+     - WNS (ps)
+     - TNS (ns)
+     - Ends missing
+     - Worst end
+   * - before repair
+     - 0
+     - -339.4
+     - -118.8
+     - 6,304
+     - ``u_replay.walker_state[3][0]`` D
+   * - fourth
+     - 9,002
+     - -34.1
+     - -163.9
+     - 9,897
+     - ``clockgate$_168`` SE
+   * - sixth
+     - 12,071
+     - -22.3
+     - -122.5
+     - 9,467
+     - ``u_replay.tag_block[200][0]`` SE
 
 The clock gates take their clock about 100 ps before the registers behind
 them (204 ps against 310 ps at the tree stage), so the scan enable pins of
