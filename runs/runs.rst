@@ -199,6 +199,17 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 298 instances added or moved
      - ``revb-013``: SIGNOFF PASS, 30 checks, recorded; 26.3 mW outside
        the macros
+   * - 014
+     - release 1.1, fresh clone of ``7317918``, empty stage cache
+     - views, ECO
+     - +6.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 31,401
+     - release runs: base SIGNOFF PASS (30 checks), revision B SIGNOFF
+       PASS (31 checks); 134.4 minutes in all
 
 Cell area includes the macros from run 002 on. Sign-off run ``base-004`` was
 stopped by the kernel's out-of-memory killer after 22 minutes, while the
@@ -208,6 +219,6 @@ alone as ``base-005``. Earlier, ``base-001`` was stopped the same way. A
 sign-off run needs about 12 GB for its own process and must run alone. Sign-off runs are named by
 their output folder under ``build/signoff`` (run 004: ``base-003``, run 005:
 ``base-004``, run 006: ``base-007`` and ``base-009``, revision B: ``revb-001``,
-run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``, run 012: ``base-012a`` and ``base-012``, run 013: ``revb-013``). Run 007 gives
+run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``, run 012: ``base-012a`` and ``base-012``, run 013: ``revb-013``, run 014: ``base`` and ``revb`` in the clone's own build folder). Run 007 gives
 its figures at global routing without repair, so its WNS is not comparable
 with the routed runs.
