@@ -62,9 +62,12 @@ Sizes
        ``{y[0], x[0]}`` with 4 lanes and ``x[0]`` with 2.
    * - Pointer cache
      - 32 open lists per lane. A lane that holds 32 lists and gets an entry
-       for another tile evicts the list that was opened first, which
-       ``EVICTIONS`` counts. Lists stay loaded across a flush, and a first
-       entry of a tile that finds no block loads no list.
+       for another tile evicts the list that was loaded into the cache first
+       (a list reloaded after an eviction counts from its reload), which
+       ``EVICTIONS`` counts. Lists stay loaded across a flush. A first entry
+       that finds no block still evicts the oldest list of a full cache, and
+       loads none. A meshlet's entries reach their lane in window order
+       (``dy`` outer, ``dx`` inner).
 
 Meshlet stream
 --------------
@@ -87,7 +90,10 @@ Meshlet stream
      - Beat data.
 
 A meshlet is three beats. The block counts beats, so the first beat after
-reset, and every fourth one after it, is a header.
+reset, and every third beat after it, is a header. ``ms_ready`` stays high
+while no lane gets more than six entries in any two consecutive meshlets, at
+most a quarter of them masked, no list is evicted and the AXI4 write channel is
+always ready.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -209,7 +215,7 @@ The block is in one of three phases, which ``STATUS`` shows.
      - not accepted (``rp_req_ready`` low)
    * - Flushing
      - a ``CTRL.FLUSH`` write
-     - not accepted
+     - no new header; the rest of a started meshlet is accepted
      - not accepted
    * - Flushed
      - the end of a flush
@@ -235,14 +241,14 @@ accepted in the same cycle; the request is then replayed first.
 A header with the frame-start bit set is held, with ``ms_ready`` low after its
 third beat, until ``STATUS.RELEASED`` is set. Replay requests are accepted
 meanwhile. Once ``RELEASED`` is set, no new request is accepted, and when none
-is in progress the block flushes the previous frame if it had entries since
-its last flush, starts a new, empty frame (every list empty, every block free,
-the replay cache empty, ``DROPS``, ``EVICTIONS``, ``AXI_ERRORS``,
+is in progress the block flushes the previous frame if a meshlet was binned
+since its last flush, starts a new, empty frame (every list empty, every block
+free, the replay cache empty, ``DROPS``, ``EVICTIONS``, ``AXI_ERRORS``,
 ``EARLY_CLOSES``, ``AXI_ERROR`` and ``POOL_EXHAUSTED`` cleared, ``RELEASED`` and
-``FLUSHED`` cleared) and bins the meshlet in it. A ``CTRL.FLUSH`` written while a frame-start header waits stays pending, and
-flushes the new frame once its first meshlet is binned. ``CTRL.RELEASE`` sets
-``RELEASED``;
-``RELEASED`` is set after reset.
+``FLUSHED`` cleared) and bins the meshlet in it. ``CTRL.RELEASE`` sets
+``RELEASED``, and ``RELEASED`` is set after reset. A RELEASE written while a
+frame start is under way may be absorbed by it, so one meant for the new frame
+is written once ``RELEASED`` reads 0.
 
 Replay
 ------
@@ -299,7 +305,8 @@ request's list, and those of the following requests, are in the cache and
 ``rp_out_ready`` is high, one output leaves every cycle.
 
 Misses. A block that is not in the cache is read from memory with one AXI4
-read of 64 bytes. Up to 4 accepted requests have their lists read ahead of the
+read of 64 bytes. Once a list has missed, its later blocks are read from
+memory whether they are cached or not. Up to 4 accepted requests have their lists read ahead of the
 output at once, one AXI4 read ID each. With a read latency of ``L`` cycles from
 the address handshake to the first data beat, and the second beat in the
 cycle after the first, a list of full entries keeps one output a cycle in
@@ -323,7 +330,9 @@ different requests are not specified.
 
 An R response other than OKAY ends the request: the entries before the failed
 block are given as usual, followed by one output with ``rp_out_empty`` and
-``rp_out_last`` set, and ``AXI_ERRORS`` counts the response.
+``rp_out_last`` set, and ``AXI_ERRORS`` counts the response. Each request
+reads the blocks that miss the cache on its own read ID, so an error response
+ends only that request.
 
 AXI4 master
 -----------
@@ -361,8 +370,9 @@ in either order. Write responses are counted, not matched by ID; a BRESP other
 than OKAY counts in ``AXI_ERRORS`` and the flush still ends. Read data may
 return in any order between IDs.
 
-Every AXI4 output that a channel does not use is 0. Cache, protection, lock and
-QoS signals are not ports; the integration ties them.
+Output bits without a function (ID bits 3:2, address bits below the 32-byte or
+64-byte alignment) are 0. Payloads are free while their valid is low. Cache,
+protection, lock and QoS signals are not ports; the integration ties them.
 
 AXI4-Lite slave
 ---------------
@@ -379,7 +389,8 @@ once both valids are high. Only one write or one read is in progress at a
 time; when a write and a read are both waiting, the write goes first. Address
 bits ``[1:0]`` are ignored. A write with ``WSTRB`` other than ``4'b1111`` is
 written whole. A write takes effect before its B response, and a read that
-follows its B response returns the new value. Unmapped addresses read 0 and
+follows its B response returns the new value. A read returns the registers as
+they are in the ``clk`` cycle before the edge that accepts its address. Unmapped addresses read 0 and
 ignore writes, with OKAY, and so do writes to read-only registers.
 
 .. list-table:: Registers
@@ -406,8 +417,11 @@ ignore writes, with OKAY, and so do writes to read-only registers.
      - ``0x00000004``
      - ``[0]`` FLUSHING, ``[1]`` FLUSHED, ``[2]`` RELEASED, ``[3]``
        POOL_EXHAUSTED, ``[4]`` AXI_ERROR (an error response since frame
-       start), ``[5]`` CORE_RESET, ``[6]`` REPLAY_BUSY, ``[7]`` FRAME_WAIT (a
-       frame-start header is held and ``RELEASED`` is not yet set)
+       start), ``[5]`` CORE_RESET, ``[6]`` REPLAY_BUSY (a replay request is
+       in progress, from the edge that accepts it until its last output has
+       been taken and every read that it issued has returned), ``[7]``
+       FRAME_WAIT (a frame-start header is held and ``RELEASED`` is not yet
+       set)
    * - ``0x010``
      - ``POOL_BASE_LO``
      - RW
@@ -532,8 +546,9 @@ is high:
 * Every register on ``clk`` resets in one edge: the pool registers, counters
   and status, every list and the replay cache. The pointer table's records
   are read only for lists that the frame has started, so they need no reset.
-* The core logic resets at the second edge after the drain's last B or R
-  handshake (or after the 1,024 cycles). The core reset ends at the later
+* The core logic resets at the second edge after the drain's last B
+  handshake, or the third after its last R handshake (or after the 1,024
+  cycles). The core reset ends at the later
   of that edge and the third ``clk`` edge after the pin rises. ``STATUS``
   reads ``CORE_RESET`` set from edge 2 until it ends. The first edge that
   can accept a meshlet beat is the next one, so the fourth after the pin

@@ -213,7 +213,7 @@ follows.
 * The match stage is decided again in every cycle in which it is held. The
   append stage changes tags only in cycles in which it does not finish an
   entry, so the tile compare is the only bypass needed.
-* The oldest pointer-cache entry is the least recently appended one.
+* The oldest pointer-cache entry is the one loaded first.
 * A record is written only with an empty tail, because it has no fill field.
   An eviction or flush therefore closes every block that holds an entry.
 * A block whose overflow allocation was refused stays open and full. The next
