@@ -79,16 +79,24 @@ output register, so beat 1 is accepted only once the previous meshlet has left.
 A header is also refused while a frame-start meshlet is held, which keeps the
 ingress at a meshlet boundary for a flush. With ``stop`` high no header beat is
 accepted, but a started meshlet is finished. ``boundary`` is high when no beat
-of an unfinished meshlet is held.
+of an unfinished meshlet is held. ``frame_start_open`` is high from the edge
+that accepts a frame-start header beat until the meshlet's third beat.
 
 Frame control. ``pass_allow`` lets the held meshlet pass to the expander.
 ``ingress_stop`` is high while a flush is pending or running. A flush pulses
 ``replay_clear`` and ``lane_flush_start`` once no request is in progress, the
 ingress is at a meshlet boundary, the expander is empty and every lane is idle,
-and ends when every ``lane_flush_done`` and ``write_idle`` are high.
+and ends when every ``lane_flush_done`` and ``write_idle`` are high. A flush
+written while a frame-start header is in the ingress or held waits for that
+frame's first meshlet, so no plain flush starts beside such a header.
 ``frame_clear`` is a one-cycle pulse that starts a new frame in the lanes, the
 allocator, the replay cache and the counters. ``replay_enable`` is a function
 of flops only.
+
+Frame pool base. The top keeps ``frame_base``, which follows ``POOL_BASE``
+while the allocator's ``used`` count is 0 and holds from the first block
+taken until the frame clear. The flush writes and the replay reads take their
+addresses from it.
 
 Expander. ``in_valid`` and ``in_ready`` move a meshlet into the expander,
 which decodes the ranges and builds the tile masks in the same cycle, and

@@ -214,7 +214,8 @@ The block is in one of three phases, which ``STATUS`` shows.
      - accepted
      - not accepted (``rp_req_ready`` low)
    * - Flushing
-     - a ``CTRL.FLUSH`` write
+     - a ``CTRL.FLUSH`` write, or for one written while a frame-start header
+       waits, the binning of that frame's first meshlet
      - no new header; the rest of a started meshlet is accepted
      - not accepted
    * - Flushed
@@ -249,6 +250,13 @@ free, the replay cache empty, ``DROPS``, ``EVICTIONS``, ``AXI_ERRORS``,
 ``RELEASED``, and ``RELEASED`` is set after reset. A RELEASE written while a
 frame start is under way may be absorbed by it, so one meant for the new frame
 is written once ``RELEASED`` reads 0.
+
+A frame-start header waits from the edge that accepts its header beat until
+its meshlet is binned. A ``CTRL.FLUSH`` written while it waits, alone or
+together with RELEASE, stays pending and flushes the new frame once its first
+meshlet is binned. Until then nothing is written for it, ``FLUSHING`` reads 1,
+``FLUSHED`` keeps its value, and replay requests are accepted or refused as
+they would be without the FLUSH.
 
 Replay
 ------
@@ -465,9 +473,12 @@ ignore writes, with OKAY, and so do writes to read-only registers.
      - Base revision: reads 0. Revision B: ``[15:0]`` early closes since
        frame start, saturating
 
-The pool registers are read whenever a block is taken, so they are written
-between frames (before the first meshlet, or after a flush); a change takes
-effect for the next block taken.
+The pool registers are written between frames (before the first meshlet, or
+after a flush). ``POOL_BLOCKS`` takes effect for the next block taken. A frame
+keeps the pool base with which its first block was taken until the frame ends,
+so a ``POOL_BASE`` write takes effect for the first block of the next frame, or
+of this frame if it has taken no block yet. Every block of a frame, and every
+read and write of it, lies under that base.
 
 Resets
 ------

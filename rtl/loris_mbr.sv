@@ -166,6 +166,7 @@ module loris_mbr
   logic     meshlet_ready;
   logic     ingress_stop;
   logic     ingress_boundary;
+  logic     frame_start_open;
   logic     ms_ready_int;
 
   mbr_ingress u_ingress (
@@ -176,6 +177,7 @@ module loris_mbr
     .ms_data       (ms_data),
     .stop          (ingress_stop),
     .boundary      (ingress_boundary),
+    .frame_start_open (frame_start_open),
     .meshlet_valid (meshlet_valid),
     .meshlet_ready (meshlet_ready),
     .meshlet       (meshlet)
@@ -205,6 +207,7 @@ module loris_mbr
     .cmd_release         (cmd_release),
     .meshlet_valid       (meshlet_valid),
     .meshlet_frame_start (meshlet.frame_start),
+    .frame_start_open    (frame_start_open),
     .pass_allow          (pass_allow),
     .meshlet_pass        (meshlet_valid & meshlet_ready),
     .ingress_stop        (ingress_stop),
@@ -332,12 +335,26 @@ module loris_mbr
     );
   end
 
+  // FRAME POOL BASE
+  // A frame keeps the base that its first block was taken with until it
+  // ends, so that a POOL_BASE write after a flush cannot split its lists.
+  logic [39:6] frame_base;
+  logic        unused_base_bits;
+
+  assign unused_base_bits = ^pool_base[5:0];  // always 0
+
+  always_ff @(posedge clk) begin
+    if (blocks_used == '0) begin
+      frame_base <= pool_base[39:6];
+    end
+  end
+
   // FLUSH WRITES
   mbr_flush #(.LANES(LANES)) u_flush (
     .clk            (clk),
     .rst            (core_rst),
     .drain          (drain),
-    .pool_base      (pool_base),
+    .pool_base      ({frame_base, 6'd0}),
     .wb_valid       (wb_valid),
     .wb_ready       (wb_ready),
     .wb_block       (wb_block),
@@ -374,7 +391,7 @@ module loris_mbr
     .drain          (drain),
     .enable         (replay_enable),
     .clear          (replay_clear),
-    .pool_base      (pool_base),
+    .pool_base      ({frame_base, 6'd0}),
     .busy           (replay_busy),
     .outstanding    (rd_outstanding),
     .error_event    (rd_error_event),

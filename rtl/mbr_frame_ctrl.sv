@@ -11,6 +11,7 @@ module mbr_frame_ctrl #(
 
   input  logic             meshlet_valid,
   input  logic             meshlet_frame_start,
+  input  logic             frame_start_open,
   output logic             pass_allow,
   input  logic             meshlet_pass,
   output logic             ingress_stop,
@@ -52,16 +53,22 @@ module mbr_frame_ctrl #(
   // A flush begins only when everything before it has been binned, so the
   // pipeline must be empty and the ingress must hold no unfinished meshlet.
   // A held frame-start meshlet belongs to the next frame and does not count.
+  // A flush written while a frame-start header is in or held waits for the
+  // new frame, so a plain flush never starts beside one.
   logic waiting_frame_start;
   logic waiting_meshlet;
+  logic frame_start_in;
+  logic flush_for_frame;
   logic pipeline_empty;
   logic flush_ready;
   logic frame_ready;
 
   assign waiting_frame_start = meshlet_valid & meshlet_frame_start;
   assign waiting_meshlet = meshlet_valid & ~meshlet_frame_start;
+  assign frame_start_in = frame_start_open | waiting_frame_start;
+  assign flush_for_frame = flush_pending & frame_start_in;
   assign pipeline_empty = ingress_boundary & ~waiting_meshlet & expander_empty & (&lane_idle);
-  assign flush_ready = flush_pending & ~replay_busy & pipeline_empty;
+  assign flush_ready = flush_pending & ~replay_busy & pipeline_empty & ~waiting_frame_start;
   assign frame_ready = frame_pending & ~replay_busy & pipeline_empty & waiting_frame_start;
 
   // PHASES
@@ -89,7 +96,7 @@ module mbr_frame_ctrl #(
 
       unique case (state)
         IDLE: begin
-          if (waiting_frame_start & released & ~flush_pending) begin
+          if (waiting_frame_start & released) begin
             frame_pending <= 1'b1;
           end
 
@@ -148,7 +155,7 @@ module mbr_frame_ctrl #(
   assign pass_allow = (state == FRAME_PASS)
                     | ((state == IDLE) & ~meshlet_frame_start & ~replay_busy & ~frame_pending);
 
-  assign replay_enable = (state == IDLE) & flushed & ~flush_pending & ~frame_pending
+  assign replay_enable = (state == IDLE) & flushed & ~(flush_pending & ~flush_for_frame) & ~frame_pending
                        & ~waiting_meshlet & ~(waiting_frame_start & released) & ~drain;
 
   // STATUS
@@ -167,6 +174,6 @@ module mbr_frame_ctrl #(
   assign status[4] = axi_error;
   assign status[5] = drain;
   assign status[6] = replay_busy;
-  assign status[7] = waiting_frame_start & ~frame_pending;
+  assign status[7] = waiting_frame_start & ~released & ~frame_pending;
 
 endmodule

@@ -9,6 +9,7 @@ module mbr_ingress
   input  logic [255:0] ms_data,
   input  logic         stop,
   output logic         boundary,
+  output logic         frame_start_open,
   output logic         meshlet_valid,
   input  logic         meshlet_ready,
   output meshlet_t     meshlet
@@ -50,6 +51,9 @@ module mbr_ingress
 
   assign accept = ms_valid & ms_ready;
   assign boundary = beat == BEAT_HEADER;
+
+  // A frame-start header counts from the edge that accepts its header beat.
+  assign frame_start_open = (beat != BEAT_HEADER) & header_frame_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
