@@ -270,7 +270,9 @@ module mbr_replay
   logic [SLOTS-1:0]   walker_beat_err;
   logic               fetch_issue;
   logic [BLOCK_W-1:0] fetch_block;
-  logic [7:0]         fetch_line;    // copy of the line index for the tag lookup
+  logic [15:0]        fetch_low;     // line index of the tag lookup, one-hot low half
+  logic [15:0]        fetch_high;    // and high half
+  logic [TAG_W:0]     fetch_entry;   // valid bit and tag of that line
   logic [SLOT_W-1:0]  probe_slot;
   logic [4:0]         fetch_state;
   logic               nxt_valid;
@@ -302,7 +304,26 @@ module mbr_replay
   // straight from flops. A line that a beat writes in this cycle counts as a
   // miss. The fetcher never looks up while a beat is registered, so only the
   // probe needs that test.
-  assign fetch_tag_hit = tag_valid[fetch_line] & (tag_block[fetch_line] == fetch_block[BLOCK_W-1:8]);
+
+  // The fetcher's index is kept decoded in flops, so its read of the tags is
+  // an AND-OR with no decoder in front.
+  function automatic logic [31:0] line_select(input logic [7:0] line);
+    return {16'(1) << line[7:4], 16'(1) << line[3:0]};
+  endfunction
+
+  always_comb begin
+    fetch_entry = '0;
+    for (int high = 0; high < 16; high++) begin
+      logic [TAG_W:0] group;
+      group = '0;
+      for (int low = 0; low < 16; low++) begin
+        group = group | ({(TAG_W+1){fetch_low[low]}} & {tag_valid[16*high+low], tag_block[16*high+low]});
+      end
+      fetch_entry = fetch_entry | ({(TAG_W+1){fetch_high[high]}} & group);
+    end
+  end
+
+  assign fetch_tag_hit = fetch_entry[TAG_W] & (fetch_entry[TAG_W-1:0] == fetch_block[BLOCK_W-1:8]);
   assign probe_tag_hit = tag_valid[probe_block_q[7:0]] & (tag_block[probe_block_q[7:0]] == probe_block_q[BLOCK_W-1:8])
                        & ~(r_beat & (r_line == probe_block_q[7:0]));
 
@@ -819,7 +840,7 @@ module mbr_replay
         fetch_state[FS_START]: begin
           if (start_ready & ~start_empty) begin
             fetch_block <= start_head;
-            fetch_line <= start_head[7:0];
+            {fetch_high, fetch_low} <= line_select(start_head[7:0]);
             fetch_rem <= start_count;
             fetch_state <= F_LOOK;
           end else if (start_ready & nxt_free) begin
@@ -834,7 +855,7 @@ module mbr_replay
         end
         fetch_state[FS_DECIDE]: begin
           fetch_block <= fetch_link;
-          fetch_line <= fetch_link[7:0];
+          {fetch_high, fetch_low} <= line_select(fetch_link[7:0]);
           fetch_rem <= fetch_rem - COUNT_W'(fetch_count);
           if (fetch_rem > COUNT_W'(fetch_count)) begin
             fetch_state <= F_LOOK;
@@ -846,7 +867,7 @@ module mbr_replay
         default: begin
           if (fetch_state[FS_RESULT] & fetch_hit) begin
             fetch_block <= ram_link;
-            fetch_line <= ram_link[7:0];
+            {fetch_high, fetch_low} <= line_select(ram_link[7:0]);
             fetch_rem <= fetch_rem - COUNT_W'(ram_count);
             if (fetch_more) begin
               fetch_state <= F_LOOK;
@@ -1088,22 +1109,23 @@ module mbr_replay
   end
 
   // The ready is registered from the next state of the slots, because the
-  // replay request port has little time left after its input delay.
-  // The slot after the next allocation is never the one being allocated, so
-  // the flag depends on the output push only through that slot's retire term.
-  logic [SLOT_W-1:0] alloc_after;
-  logic              free_push;
-  logic              free_held;
+  // replay request port has little time left after its input delay. The flag
+  // is formed for both outcomes of the request handshake, which picks one
+  // last. The slot after the next allocation is never the one being
+  // allocated, so the flag depends on the output push only through that
+  // slot's retire term.
+  logic [SLOT_W-1:0] alloc_next;
+  logic [1:0]        free_when;
 
-  assign alloc_after = accept ? alloc_slot + 1'b1 : alloc_slot;
-  assign free_push = ~slot_used[alloc_after] | retire_push[alloc_after];
-  assign free_held = ~slot_used[alloc_after] | retire_held[alloc_after];
+  assign alloc_next = alloc_slot + 1'b1;
+  assign free_when[0] = ~slot_used[alloc_slot] | (push ? retire_push[alloc_slot] : retire_held[alloc_slot]);
+  assign free_when[1] = ~slot_used[alloc_next] | (push ? retire_push[alloc_next] : retire_held[alloc_next]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_free_q <= 1'b0;
     end else begin
-      alloc_free_q <= push ? free_push : free_held;
+      alloc_free_q <= accept ? free_when[1] : free_when[0];
     end
   end
 
