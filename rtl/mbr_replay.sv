@@ -79,17 +79,21 @@ module mbr_replay
   localparam logic [5:0] W_DECIDE = 6'(1 << S_DECIDE);
 
   // Fetcher states, one-hot
-  localparam int FS_START  = 0;
-  localparam int FS_LOOK   = 1;
-  localparam int FS_RESULT = 2;
-  localparam int FS_WAIT   = 3;
-  localparam int FS_DECIDE = 4;
+  localparam int FS_START   = 0;
+  localparam int FS_LOOK    = 1;
+  localparam int FS_RESULT  = 2;
+  localparam int FS_WAIT    = 3;
+  localparam int FS_DECIDE  = 4;
+  localparam int FS_CHAIN   = 5;  // line read without a look-up, tag checked now
+  localparam int FS_RESTORE = 6;  // back to a chained block that missed
 
-  localparam logic [4:0] F_START  = 5'(1 << FS_START);
-  localparam logic [4:0] F_LOOK   = 5'(1 << FS_LOOK);
-  localparam logic [4:0] F_RESULT = 5'(1 << FS_RESULT);
-  localparam logic [4:0] F_WAIT   = 5'(1 << FS_WAIT);
-  localparam logic [4:0] F_DECIDE = 5'(1 << FS_DECIDE);
+  localparam logic [6:0] F_START   = 7'(1 << FS_START);
+  localparam logic [6:0] F_LOOK    = 7'(1 << FS_LOOK);
+  localparam logic [6:0] F_RESULT  = 7'(1 << FS_RESULT);
+  localparam logic [6:0] F_WAIT    = 7'(1 << FS_WAIT);
+  localparam logic [6:0] F_DECIDE  = 7'(1 << FS_DECIDE);
+  localparam logic [6:0] F_CHAIN   = 7'(1 << FS_CHAIN);
+  localparam logic [6:0] F_RESTORE = 7'(1 << FS_RESTORE);
 
   // REQUEST SLOTS
   logic [SLOTS-1:0]   slot_used;
@@ -269,12 +273,15 @@ module mbr_replay
   logic [SLOTS-1:0]   walker_spoiled;
   logic [SLOTS-1:0]   walker_beat_err;
   logic               fetch_issue;
+  logic               chain_issue;
+  logic [7:0]         chain_line;
+  logic               line_out;       // a line leaves the RAMs for the emitter
   logic [BLOCK_W-1:0] fetch_block;
   logic [15:0]        fetch_low;     // line index of the tag lookup, one-hot low half
   logic [15:0]        fetch_high;    // and high half
   logic [TAG_W:0]     fetch_entry;   // valid bit and tag of that line
   logic [SLOT_W-1:0]  probe_slot;
-  logic [4:0]         fetch_state;
+  logic [6:0]         fetch_state;
   logic               nxt_valid;
   logic               cur_valid;
 
@@ -292,9 +299,11 @@ module mbr_replay
   logic [SLOT_W-1:0]  probe_slot_q;
   logic [BLOCK_W-1:0] probe_block_q;
 
-  // The fetcher owns the port whenever it may look up, decided from its own
-  // state alone. A fetcher whose next line is held behind a busy current line
-  // cannot look up, so it leaves the port to the probes.
+  // The fetcher owns the port in LOOK whenever it may look up, decided from
+  // its own state alone. A fetcher whose next line is held behind a busy
+  // current line cannot look up, so it leaves the port to the probes. The
+  // check of a chained line leaves the port to the probes too, so a run of
+  // chained lines does not hold back the walkers of the requests behind it.
   logic               tag_to_fetch;
 
   assign tag_to_fetch = fetch_state[FS_LOOK] & ~(nxt_valid_ctl & cur_valid_ctl);
@@ -302,11 +311,13 @@ module mbr_replay
   // The fetcher and the probes look up the tags separately and the owner of
   // the port picks its result afterwards, so each lookup is addressed
   // straight from flops. A line that a beat writes in this cycle counts as a
-  // miss. The fetcher never looks up while a beat is registered, so only the
-  // probe needs that test.
+  // miss. The fetcher reads the RAMs only in cycles without a beat and
+  // checks the tag in that cycle or the next, before any later beat lands,
+  // so only the probe needs that test.
 
   // The fetcher's index is kept decoded in flops, so its read of the tags is
-  // an AND-OR with no decoder in front.
+  // an AND-OR with no decoder in front. The check of a chained line ends
+  // late in its cycle and needs that time.
   function automatic logic [31:0] line_select(input logic [7:0] line);
     return {16'(1) << line[7:4], 16'(1) << line[3:0]};
   endfunction
@@ -352,7 +363,7 @@ module mbr_replay
   logic [31:0]        link_word;
 
   assign link_word = {line_count, 8'b0, r_link};
-  assign ram_address = r_beat ? r_line : fetch_block[7:0];
+  assign ram_address = r_beat ? r_line : (line_out ? chain_line : fetch_block[7:0]);
   assign ram_wdata[0] = r_data[127:0];
   assign ram_wdata[1] = r_data[255:128];
   assign ram_wdata[2] = r_data[127:0];
@@ -366,7 +377,7 @@ module mbr_replay
     mbr_ram_256x128 u_ram (
       .clk        (clk),
       .test_mode  (test_mode),
-      .enable     (write | fetch_issue),
+      .enable     (write | fetch_issue | chain_issue),
       .write      (write),
       .address    (ram_address),
       .write_data (ram_wdata[ram]),
@@ -399,6 +410,21 @@ module mbr_replay
   logic               out_space;
   logic [3:0]         ram_count;
   logic [BLOCK_W-1:0] ram_link;
+  logic               result_hit;
+  logic               chain_take;     // the emitter can take a chained line
+  logic               chain_miss;
+  logic               single;         // the line holds one entry
+  logic [SLOTS-1:0]   quiet;          // walker idle or probing its head
+  logic               chain_quiet;
+  logic [SLOT_W-1:0]  fetch_next;     // fetch_slot + 1, kept apart for its own fanout
+  logic               next_arriving;
+  logic               next_known;
+  logic               next_start;
+  logic [BLOCK_W-1:0] next_head;
+  logic [COUNT_W-1:0] next_count;
+  logic [BLOCK_W-1:0] back_block;
+  logic [COUNT_W-1:0] back_rem;
+  logic [SLOT_W-1:0]  back_slot;
 
   // WALKER SIGNALS
   logic [COUNT_W-1:0] walker_rem [SLOTS];
@@ -818,6 +844,42 @@ module mbr_replay
   assign ram_link = ram_line[32*15 +: BLOCK_W];
   assign fetch_more = fetch_rem > COUNT_W'(ram_count);
 
+  // CHAINED READS
+  // A line of one entry that goes straight to the emitter leaves it free in
+  // the next cycle, so the following line is read at once, at the link of the
+  // read data or at the head of the next request. Its tag is checked in the
+  // next cycle from the registered address, and the line is dropped on a
+  // miss. The tag look-up takes most of a cycle, so it is never addressed
+  // from the read data, and its result decides only a few flops.
+  assign result_hit = fetch_state[FS_RESULT] & fetch_hit;
+  assign chain_take = fetch_state[FS_CHAIN] & ~cur_valid_ctl & out_space;
+  assign line_out = result_hit | chain_take;
+  assign chain_miss = fetch_state[FS_CHAIN] & ~cur_valid_ctl & ~fetch_tag_hit;
+  assign single = ram_count == 4'd1;
+
+  // A record that arrives in this cycle is read before its count is known,
+  // and an empty request wastes that read.
+  assign next_arriving = record_q & (record_slot_q == fetch_next);
+  assign next_known = slot_used[fetch_next] & ~slot_fetched[fetch_next]
+                    & ((slot_recorded[fetch_next] & ~slot_empty[fetch_next]) | next_arriving);
+  assign next_start = slot_used[fetch_next] & ~slot_fetched[fetch_next]
+                    & (next_arriving ? ~arrive_empty : slot_recorded[fetch_next] & ~slot_empty[fetch_next]);
+  assign next_head = next_arriving ? pt_rdata.head : slot_head[fetch_next];
+  assign next_count = next_arriving ? pt_rdata.count : slot_count[fetch_next];
+
+  // A walker that wants or reads a block usually means that the chained
+  // line will miss, and the cycles of RESTORE can let its first beat pass
+  // before the fetcher waits for it, so such a line goes through LOOK.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      quiet[slot] = walker_state[slot][S_IDLE] | walker_state[slot][S_PROBE];
+    end
+  end
+
+  assign chain_quiet = fetch_more ? quiet[fetch_slot] : quiet[fetch_next];
+  assign chain_issue = line_out & ~cur_valid_ctl & out_space & ~r_raw & single & chain_quiet & (fetch_more | next_known);
+  assign chain_line = fetch_more ? ram_link[7:0] : next_head[7:0];
+
   assign waiting = (fetch_state[FS_RESULT] & ~fetch_hit) | fetch_state[FS_WAIT];
   assign capture = waiting & r_beat & (r_slot == fetch_slot) & (r_block == fetch_block);
   assign capture_low = capture & ~r_last;
@@ -832,6 +894,7 @@ module mbr_replay
     if (rst) begin
       fetch_state <= F_START;
       fetch_slot <= '0;
+      fetch_next <= SLOT_W'(1);
       got_low <= 1'b0;
       got_high <= 1'b0;
       got_err <= 1'b0;
@@ -844,7 +907,8 @@ module mbr_replay
             fetch_rem <= start_count;
             fetch_state <= F_LOOK;
           end else if (start_ready & nxt_free) begin
-            fetch_slot <= fetch_slot + 1'b1;
+            fetch_slot <= fetch_next;
+            fetch_next <= fetch_next + 1'b1;
           end
         end
         fetch_state[FS_LOOK]: begin
@@ -860,23 +924,51 @@ module mbr_replay
           if (fetch_rem > COUNT_W'(fetch_count)) begin
             fetch_state <= F_LOOK;
           end else begin
-            fetch_slot <= fetch_slot + 1'b1;
+            fetch_slot <= fetch_next;
+            fetch_next <= fetch_next + 1'b1;
             fetch_state <= F_START;
           end
         end
+        fetch_state[FS_RESTORE]: begin
+          fetch_block <= back_block;
+          {fetch_high, fetch_low} <= line_select(back_block[7:0]);
+          fetch_rem <= back_rem;
+          fetch_slot <= back_slot;
+          fetch_next <= back_slot + 1'b1;
+          fetch_state <= F_LOOK;
+        end
         default: begin
-          if (fetch_state[FS_RESULT] & fetch_hit) begin
+          if (line_out) begin
             fetch_block <= ram_link;
             {fetch_high, fetch_low} <= line_select(ram_link[7:0]);
             fetch_rem <= fetch_rem - COUNT_W'(ram_count);
             if (fetch_more) begin
-              fetch_state <= F_LOOK;
+              fetch_state <= chain_issue ? F_CHAIN : F_LOOK;
             end else begin
-              fetch_slot <= fetch_slot + 1'b1;
+              fetch_slot <= fetch_next;
+              fetch_next <= fetch_next + 1'b1;
               fetch_state <= F_START;
+
+              // The next request skips START when its line is read already,
+              // or after a chained line, to keep up with one-entry lines.
+              if (next_start & (chain_issue | fetch_state[FS_CHAIN])) begin
+                fetch_block <= next_head;
+                {fetch_high, fetch_low} <= line_select(next_head[7:0]);
+                fetch_rem <= next_count;
+                fetch_state <= chain_issue ? F_CHAIN : F_LOOK;
+              end
             end
+
+            // A chained line advances the registers before its tag check
+            // ends, and a miss only sends the state to RESTORE.
+            if (chain_miss) begin
+              fetch_state <= F_RESTORE;
+            end
+          end else if (fetch_state[FS_CHAIN]) begin
+            fetch_state <= F_LOOK;
           end else if (fail_now) begin
-            fetch_slot <= fetch_slot + 1'b1;
+            fetch_slot <= fetch_next;
+            fetch_next <= fetch_next + 1'b1;
             fetch_state <= F_START;
           end else if (line_now) begin
             fetch_state <= F_DECIDE;
@@ -899,6 +991,11 @@ module mbr_replay
       fetch_link <= r_link;
       fetch_count <= line_count;
     end
+    if (fetch_state[FS_CHAIN]) begin
+      back_block <= fetch_block;
+      back_rem <= fetch_rem;
+      back_slot <= fetch_slot;
+    end
   end
 
   // NEXT LINE
@@ -909,33 +1006,31 @@ module mbr_replay
   logic [SLOT_W-1:0]  nxt_slot;
   logic [LINE_W-1:0]  nxt_row;
   logic               bypass;
-  logic               hit_line;
   logic               token_now;
 
   assign nxt_take = nxt_valid_ctl & ~cur_valid_ctl & out_space;
   assign nxt_free = ~nxt_valid_ctl | nxt_take;
-  assign hit_line = fetch_state[FS_RESULT] & fetch_hit;
-  assign bypass = hit_line & ~cur_valid_ctl & out_space;
+  assign bypass = line_out & ~cur_valid_ctl & out_space;
   assign token_now = (fetch_state[FS_START] & start_ready & start_empty & nxt_free) | fail_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       nxt_valid <= 1'b0;
       nxt_valid_ctl <= 1'b0;
-    end else if (token_now | line_now | (hit_line & ~bypass)) begin
+    end else if (token_now | line_now | (result_hit & ~bypass)) begin
       nxt_valid <= 1'b1;
       nxt_valid_ctl <= 1'b1;
     end else if (nxt_take) begin
       nxt_valid <= 1'b0;
       nxt_valid_ctl <= 1'b0;
     end
-    if (token_now | line_now | (hit_line & ~bypass)) begin
+    if (token_now | line_now | (result_hit & ~bypass)) begin
       nxt_token <= token_now;
       nxt_rem <= fetch_rem;
       nxt_tile <= slot_tile[fetch_slot];
       nxt_slot <= fetch_slot;
     end
-    if (hit_line) begin
+    if (result_hit) begin
       nxt_row <= ram_line[LINE_W-1:0];
     end else if (capture_low) begin
       nxt_row[DATA_W-1:0] <= r_data;
@@ -960,6 +1055,8 @@ module mbr_replay
   logic               row_valid;
   logic [1:0]         kind;
   logic [1:0]         next_kind;
+  logic               go_unchecked;     // before the tag check of a chained line
+  logic               push_unchecked;
   logic               go;
   logic               pad;
   logic               push;
@@ -1009,7 +1106,7 @@ module mbr_replay
       row_rem = fetch_rem;
       row_slot = fetch_slot;
       row_token = 1'b0;
-      row_valid = hit_line;
+      row_valid = line_out;
       row_kind = ram_line[31:30];
       row_kind_full = ram_line[63:62];
       row_kind_masked = ram_line[127:126];
@@ -1019,9 +1116,11 @@ module mbr_replay
   assign kind = row_kind;
   assign next_kind = kind[1] ? row_kind_masked : row_kind_full;
   assign shifted = row[31] ? {64'b0, row[LINE_W-1:96]} : row[LINE_W-1:32];
-  assign go = out_space & row_valid;
+  assign go_unchecked = out_space & row_valid;
   assign pad = ~row_token & (kind == KIND_PAD);
-  assign push = go & ~pad;
+  assign push_unchecked = go_unchecked & ~pad;
+  assign go = go_unchecked & ~chain_miss;
+  assign push = push_unchecked & ~chain_miss;
   assign last = row_token | (row_rem == COUNT_W'(1));
 
   assign push_tile = row_tile;
@@ -1036,7 +1135,7 @@ module mbr_replay
       cur_valid <= push & ~last & (next_kind != KIND_PAD);
       cur_valid_ctl <= push & ~last & (next_kind != KIND_PAD);
     end
-    if (go) begin
+    if (go_unchecked) begin
       cur_row <= shifted;
       cur_rem <= row_rem - COUNT_W'(1);
       cur_tile <= row_tile;
@@ -1082,7 +1181,7 @@ module mbr_replay
       out_meshlet <= second_valid ? second_meshlet : push_meshlet;
       out_mask <= second_valid ? second_mask : push_mask;
     end
-    if (push & first_valid & ~pop) begin
+    if (push_unchecked & first_valid & ~pop) begin
       second_tile <= push_tile;
       second_meshlet <= push_meshlet;
       second_mask <= push_mask;
@@ -1093,7 +1192,11 @@ module mbr_replay
 
   // REQUEST SLOT STATE
   // A slot is free again once its last output is queued and its walker owes
-  // no read data, so a late beat can never reach the next request.
+  // no read data, so a late beat can never reach the next request. A walker
+  // still probing a cached head owes none and cannot load the address
+  // register in this cycle, so its slot retires with the last output too.
+  // The emitted flag then stays set until the slot is taken again, which
+  // sends the walker to IDLE and keeps it out of both choices meanwhile.
   logic [SLOTS-1:0] retire;
   logic [SLOTS-1:0] finish;
   logic [SLOTS-1:0] retire_held;   // retire without an output this cycle
@@ -1102,8 +1205,9 @@ module mbr_replay
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       finish[slot] = push & last & (row_slot == SLOT_W'(slot));
-      retire_held[slot] = slot_emitted[slot] & ~walker_state[slot][S_ISSUED] & ~walker_state[slot][S_FILL];
-      retire_push[slot] = retire_held[slot] | (last & (row_slot == SLOT_W'(slot)) & walker_state[slot][S_IDLE]);
+      retire_held[slot] = slot_used[slot] & slot_emitted[slot] & ~walker_state[slot][S_ISSUED] & ~walker_state[slot][S_FILL];
+      retire_push[slot] = retire_held[slot] | (last & (row_slot == SLOT_W'(slot))
+                        & (walker_state[slot][S_IDLE] | walker_state[slot][S_PROBE]));
       retire[slot] = push ? retire_push[slot] : retire_held[slot];
     end
   end
@@ -1155,9 +1259,12 @@ module mbr_replay
         slot_recorded[record_slot_q] <= 1'b1;
       end
       if ((fetch_state[FS_START] & start_ready & start_empty & nxt_free) | fail_now
-          | (fetch_state[FS_RESULT] & fetch_hit & ~fetch_more)
+          | (line_out & ~fetch_more)
           | (fetch_state[FS_DECIDE] & ~(fetch_rem > COUNT_W'(fetch_count)))) begin
         slot_fetched[fetch_slot] <= 1'b1;
+      end
+      if (fetch_state[FS_RESTORE]) begin
+        slot_fetched[back_slot] <= 1'b0;
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (finish[slot]) begin
@@ -1165,7 +1272,6 @@ module mbr_replay
         end
         if (retire[slot]) begin
           slot_used[slot] <= 1'b0;
-          slot_emitted[slot] <= 1'b0;
         end
       end
     end
