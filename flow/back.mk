@@ -3,7 +3,7 @@ VIEWS = $(RESULTS)/views
 VIEW_CORNERS = slow typical fast
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts route finish views clock-report vt-mix
+.PHONY: cts route finish views clock-report vt-mix crossing-report
 
 flow: finish
 
@@ -48,6 +48,27 @@ clock-report: views
 
 vt-mix: finish
 	$(PYTHON) scripts/vt_mix.py $(RESULTS)/6_final.def
+
+# PATHS BETWEEN THE CLOCKS
+# One session for each mode and corner on the routed layout and its
+# parasitics, so that the fast corner never takes the slow delays.
+CROSSINGS = $(RESULTS)/reports/crossings
+CROSSING_DB ?= $(RESULTS)/6_final.odb
+CROSSING_SPEF ?= $(RESULTS)/6_final.spef
+CROSSING_MODES = func shift
+CROSSING_CORNERS = slow fast
+
+crossing-report: finish
+	rm -rf $(CROSSINGS) && mkdir -p $(CROSSINGS)
+	for mode in $(CROSSING_MODES); do \
+	  for corner in $(CROSSING_CORNERS); do \
+	    env SIGNOFF_MODE=$$mode CROSSING_CORNER=$$corner IN_DB=$(CROSSING_DB) IN_SPEF=$(CROSSING_SPEF) \
+	      CROSSING_OUT=$(CROSSINGS)/$${mode}_$$corner.txt \
+	      $(PNR_RUN) flow/crossing_report.tcl > $(CROSSINGS)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/crossing_report.py $(CROSSINGS)/*_*.txt \
+	  --modes "$(CROSSING_MODES)" --corners "$(CROSSING_CORNERS)" --report $(CROSSINGS)/crossings.txt
 
 # HAND-OFF CHECK
 # The top takes either revision in the same place, so both abstracts must

@@ -381,6 +381,15 @@ def cases(args, work):
            lambda: [PYTHON, trace_match, "--work", work / "trace_good"])
     yield ("trace_match", "fail", "first difference at trace line", trace_bad)
 
+    crossings = CASES / "crossing_report"
+    crossing_report = SCRIPTS / "crossing_report.py"
+    yield ("crossing_report", "pass", "CROSSING REPORT DONE",
+           lambda: [PYTHON, crossing_report, crossings / "good.txt"])
+    yield ("crossing_report", "fail", "section shift slow has no end",
+           lambda: [PYTHON, crossing_report, crossings / "cut.txt"])
+    yield ("crossing_report", "fail", "cannot read: path clk cfg_clk hold 71,25",
+           lambda: [PYTHON, crossing_report, crossings / "garbled.txt"])
+
     compare_lef = SCRIPTS / "compare_lef.py"
 
     def lef_same():
