@@ -8,8 +8,10 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # between the two clocks keep exactly one clk period.
 create_clock -name cfg_clk -period [expr {2 * $clk_period}] [get_ports cfg_clk]
 
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_uncertainty 27
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # TEST PINS
 # Scan enable and test mode are static and low in functional mode. The layout

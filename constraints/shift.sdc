@@ -5,8 +5,10 @@ set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_uncertainty 27
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # TEST PINS
 # Shift holds scan enable and test mode high and both resets released, so
