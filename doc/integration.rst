@@ -66,7 +66,7 @@ Clocks
 
 ``clk`` and ``cfg_clk`` enter at the south-west corner. ``cfg_clk`` must be
 ``clk`` divided by two at the GPU top, with every rising edge of ``cfg_clk``
-on a rising edge of ``clk``. No synchronizer sits between the two clocks
+on a rising edge of ``clk`` within the pin skew given below. No synchronizer sits between the two clocks
 inside the block, so the paths between them are timed as single-cycle paths
 and a ``cfg_clk`` of another phase or source is not supported. In scan shift
 both clocks run at 100 MHz from the same tester edge.
@@ -106,6 +106,58 @@ revision B adds join existing leaves of the tree, and the earliest of them
 sets revision B's minimum, which widens its skew. The top balances the block
 to the mean insertion, which differs by 0.3 ps at SS and 0.2 ps at FF
 between the revisions.
+
+Pin skew between ``clk`` and ``cfg_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite registers pass each write from ``cfg_clk`` flops to ``clk``
+flops (``write_req`` into ``write_seen``) and sample ``clk`` flops into
+``s_axil_rdata``. The timing models carry port arcs only, so these paths
+are timed in the block alone, against a bound on the skew between the two
+pins. The top must deliver each rising edge of ``cfg_clk`` within that
+bound of the ``clk`` edge it is divided from, early or late, as its own
+timer reports the two pin arrivals with its derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Allowed pin skew (ps)
+     - Setup uncertainty between the clocks (ps)
+     - Hold uncertainty between the clocks (ps)
+   * - SS
+     - 21
+     - 48
+     - 29
+   * - FF
+     - 14
+     - 41
+     - 22
+
+We derive the bound from the insertion figures above:
+
+* A top that balances each pin to its own mean insertion drives ``cfg_clk``
+  10.1 ps ahead of ``clk`` at SS and 2.7 ps behind it at FF in the base. In
+  revision B the figures are 10.7 ps ahead and 2.5 ps behind.
+* The top's tree is balanced at one corner and follows the other only as
+  its delays scale. We take the ratio of the block's own ``clk`` insertion,
+  179.1 / 268.8 = 0.67. Balanced at SS, the 10.7 ps become 7.1 ps ahead at
+  FF. Balanced at FF, the 2.7 ps become 4.1 ps behind at SS, which the SS
+  figure covers.
+* The integrator keeps 10 ps at SS and 6.7 ps at FF for its own balancing
+  error and derates. With 5% early and late, 10 ps is the spread of two
+  separate clock paths of 100 ps each at SS.
+* The sums, 20.7 ps at SS and 13.8 ps at FF, are rounded up.
+
+The constraints set the bound as an uncertainty from each clock to the
+other. The timer takes such an uncertainty in place of the common one
+(27 ps setup, 8 ps hold), so the values in the table are the common ones
+plus the bound. Sign-off reads the bound of each corner. The layout flow
+times both corners in one session, so its repair holds the SS bound at FF
+as well. The timer checks these paths in scan shift too, and the same
+bound applies there. ``make crossing-report`` gives the worst setup and
+hold slack of the paths in each direction, mode and corner of a routed
+layout.
 
 Resets
 ------
