@@ -121,6 +121,8 @@ own-checks:
 	$(MAKE) -o views clock-report VARIANT=revb
 	$(MAKE) vt-mix
 	$(MAKE) -o finish vt-mix VARIANT=revb
+	$(MAKE) crossing-report
+	$(MAKE) -o finish crossing-report VARIANT=revb
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift SCAN_NETLIST=build/flow/revb/6_final.v RESULTS=build/flow/revb
 	$(MAKE) x-check
