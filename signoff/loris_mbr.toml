@@ -49,5 +49,5 @@ names = ["m_axi_bid", "s_axil_wstrb", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s
 reason = "write responses are counted, not matched; reads have a fixed length; registers are written whole at word addresses"
 
 [[retimed]]
-registers = ["g_lane*.u_lane.queue*", "g_lane*.u_lane.head_*", "u_expander.slot_*"]
-reason = "synthesis simplified the next states of the entry queues, the queue-head copies and the expander slots with states that they never reach (the contents of an empty place); the equivalence job proves the routed netlist equal to the RTL at every port, and the random runs cover what these registers feed"
+registers = ["g_lane*.u_lane.queue", "g_lane*.u_lane.head_tile", "g_lane*.u_lane.head_masked", "g_lane*.u_lane.head_match", "u_expander.slot_full", "u_expander.slot_valid"]
+reason = "the rtl proof reports the next states of these registers as different from the RTL: the tile, masked and mask bits of the entry queues, the queue-head copies, the pointer-cache match vector that the lookup works out a cycle ahead, and the expander's full and valid flags; the equivalence job proves the routed netlist equal to the RTL at every port, and the random runs cover what these registers feed"
