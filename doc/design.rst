@@ -156,7 +156,13 @@ for the next block in the cycle after the second beat (the fast step), and may
 run ahead of the fetcher. A fetcher miss that no read in flight answers sends
 the request's walker back to the missing block; a walker that was sent back in
 the cycle before takes no fast step, so it answers at its next beat even on a
-list longer than the cache's 256 lines. ``req_ready`` is ``enable``, not ``drain``, and queue space, from
+list longer than the cache's 256 lines. When a line of one entry goes
+straight from the cache to the emitter, the fetcher reads the next line in the
+same cycle (a chained read), at the line's link or at the next request's head,
+and checks its tag from registers in the cycle after. A chained line that
+misses is dropped, and the fetcher returns to it through its tag lookup.
+Chained reads are made only while the request's walker is idle or probing its
+head, so that a walker that reads memory is not overtaken. ``req_ready`` is ``enable``, not ``drain``, and queue space, from
 flops only. ``busy`` is high from the cycle after a request handshake until its
 last output has been accepted and every read that it issued has returned. A
 read ID is used again only after its R data is back. ``outstanding`` is high while an AR handshake is
