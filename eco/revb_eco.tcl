@@ -44,12 +44,14 @@ set_placement_status $held LOCKED
 source $::env(ECO_HOOK)
 
 # SETUP BY THRESHOLD SWAPS
-# Paths that the new logic left late are mended by cells of the same
-# footprint alone, base cells included, so that nothing is added. The margin
-# covers the step from estimated to extracted wires, which took 18 ps.
+# Paths that the new logic left late are mended by threshold swaps alone,
+# base cells included, so that nothing is added and no cell changes width.
+# The kit's cells have no footprints, so a size step here widened base cells
+# and the legalizer then moved them. The margin covers the step from
+# estimated to extracted wires, which took 18 ps.
 global_route -start_incremental
 set_placement_status $held PLACED
-repair_timing -setup -setup_margin 20 -match_cell_footprint -skip_cell_moves -skip_buffering \
+repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_cell_moves -skip_buffering \
   -skip_gate_cloning -skip_last_gasp
 set_placement_status $held LOCKED
 

@@ -156,6 +156,24 @@ set_io_pin_constraint -region bottom:12-$south_split -pin_names [get_ports s_axi
 set_io_pin_constraint -region bottom:$south_split-$east_x -pin_names [get_ports {scan_* test_mode}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
 
+# RELEASED PIN ORDER
+# The GPU top is built around the released pin order, so every signal pin
+# goes back to the place that the committed pin order gives it. The placer's
+# answer above depends on the netlist and would move pins after any change
+# of the RTL. The power pins (M9) come from the grid.
+set stream [open $::env(PIN_ORDER)]
+set pins_fixed 0
+foreach line [split [read $stream] "\n"] {
+  if {[string match "#*" $line] || [string match "edge,*" $line] || $line eq ""} continue
+  lassign [split $line ","] edge index port layer x y
+  if {$layer eq "M9"} continue
+  set size [expr {$layer eq $pin_layer_horizontal ? {0.084 0.024} : {0.024 0.084}}]
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -placed_status
+  incr pins_fixed
+}
+close $stream
+puts "released pin order: $pins_fixed signal pins placed"
+
 # TAPS
 # Rows stop 2 um short of every macro, and the tap distance keeps every cell
 # within 15 um of a tap along its row.

@@ -30,9 +30,9 @@ synth:
 	  $(SYNTH_RUN)
 
 floorplan: synth
-	$(STAGE) floorplan --inputs $(RESULTS)/1_synth.v flow/2_floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) \
+	$(STAGE) floorplan --inputs $(RESULTS)/1_synth.v flow/2_floorplan.tcl flow/scan_swap.tcl doc/loris_mbr_pin_order.csv $(FLOW_COMMON) \
 	  --outputs 2_floorplan.odb 2_floorplan.def -- \
-	  env IN_NETLIST=$(RESULTS)/1_synth.v OUT_DB=$(RESULTS)/2_floorplan.odb OUT_DEF=$(RESULTS)/2_floorplan.def \
+	  env IN_NETLIST=$(RESULTS)/1_synth.v OUT_DB=$(RESULTS)/2_floorplan.odb OUT_DEF=$(RESULTS)/2_floorplan.def PIN_ORDER=doc/loris_mbr_pin_order.csv \
 	  $(PNR_RUN) flow/2_floorplan.tcl
 
 place: floorplan
