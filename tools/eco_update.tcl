@@ -27,15 +27,26 @@ proc eco_trial {netlist added verilog} {
   end_trial -undo
 }
 
+# The answers need not improve from round to round, so every answer is
+# tried and the one whose trial adds the fewest cells is kept.
 set eco_results $::env(RESULTS)
 set eco_netlist $eco_results/2_eco_polarity.v
 eco_trial $::env(ECO_NETLIST) $eco_results/eco_trial_added.txt $eco_results/eco_trial.v
 set eco_distrust {}
+set eco_best_count -1
 for {set round 1} {$round <= 4} {incr round} {
+  set answer $eco_results/2_eco_polarity$round.v
   exec python3 eco/polarity.py $eco_results/eco_trial.v --added $eco_results/eco_trial_added.txt \
-    {*}$eco_distrust --out $eco_netlist >@ stdout 2>@ stderr
-  if {$round == 4} break
-  eco_trial $eco_netlist $eco_results/eco_trial${round}_added.txt $eco_results/eco_trial$round.v
+    {*}$eco_distrust --out $answer >@ stdout 2>@ stderr
+  eco_trial $answer $eco_results/eco_trial${round}_added.txt $eco_results/eco_trial$round.v
+  set stream [open $eco_results/eco_trial${round}_added.txt]
+  set count [llength [split [string trim [read $stream]] "\n"]]
+  close $stream
+  puts "polarity round $round: the trial adds $count cells"
+  if {$eco_best_count < 0 || $count < $eco_best_count} {
+    set eco_best_count $count
+    file copy -force $answer $eco_netlist
+  }
   lappend eco_distrust --distrust $eco_results/eco_trial$round.v --distrust-added $eco_results/eco_trial${round}_added.txt
 }
 
