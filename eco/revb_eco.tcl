@@ -55,6 +55,38 @@ repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_cell_moves -skip_b
   -skip_gate_cloning -skip_last_gasp
 set_placement_status $held LOCKED
 
+# NEW FLOPS AT LEAF LEVEL
+# The update can hang a new flop on a clock net that feeds leaf buffers,
+# one buffer ahead of every base flop, which widened the skew at SS to
+# 61 ps. Such a flop moves to the output of the nearest of those buffers,
+# which carries the same clock.
+set releafed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $held_names [$inst getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set nearest NULL
+  set best 0
+  foreach pin [$net getITerms] {
+    set other [$pin getInst]
+    if {![string match clkbuf_* [$other getName]] || [[$pin getMTerm] getName] ne "A"} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $other
+      set best $distance
+    }
+  }
+  if {$nearest eq "NULL"} continue
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm Y] getNet]
+  incr releafed
+}
+puts "new flops at leaf level: $releafed moved below a leaf buffer"
+
 # TIE CELLS SHARED
 # The netlist update gives every pin that turns constant a tie cell of its
 # own. Each such pin takes the net of the nearest base tie cell of the same
