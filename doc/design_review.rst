@@ -40,7 +40,7 @@ cover is not in place yet, the row says so.
      - A request queue and up to four walkers that follow queued lists ahead
        of the output, one AXI4 ID each. The specification states the read
        latency that is hidden. The locked rate goal is on cache hits.
-     - Bench run ``test=latency`` at a read latency of 12: 69.5% on
+     - Bench part ``latency`` at a read latency of 12: 69.5% on
        masked-only lists and 99.6% on full lists, start-up included. The
        second replay of ``test=workload`` gives ``replay_rate_pct`` = 100.
    * - DR-03
@@ -301,7 +301,7 @@ checked against the design as built.
        specification also states the condition that the rate always needed,
        the second beat in the cycle after the first, since the link arrives
        in it.
-     - Bench runs ``test=latency`` (both beats on time, no gap allowed) and
-       ``test=latency_interleave`` (second beats up to 3 cycles late, which
+     - Bench parts ``latency`` (both beats on time, no gap allowed) and
+       ``latency_interleave`` (second beats up to 3 cycles late, which
        may delay the output by their own lateness and no more; it fails on
        20 of 24 seeds with the replay before the fix).

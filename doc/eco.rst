@@ -98,17 +98,19 @@ ECO steps
    or more pins takes its x2 size. A trial update of that answer shows the
    inverters that the update still adds where the step took a kept net for
    a polarity; the step runs again without trusting those, four times in
-   all.
+   all, and the answer whose trial adds the fewest cells is kept.
 #. Every base cell is locked while the routed design takes on the rewritten
    netlist, so that legalization places only the new cells. The update is
    timed on extracted wires. Repair of the new cells only sizes them and
    swaps pins and thresholds: it adds no buffer for setup, moves no cell,
    copies no gate and rebuilds no cone of logic.
 #. The paths that are still late are mended by a second setup repair that
-   may change base cells too, but only to cells of the same footprint
-   (threshold swaps), with a margin of 20 ps on the estimated wires. That
-   margin covers the difference to extraction, which was 18 ps at a margin
-   of 2 ps.
+   may change base cells too, but only by threshold swaps, which keep every
+   width, with a margin of 20 ps on the estimated wires. That margin covers
+   the difference to extraction, which was 18 ps at a margin of 2 ps.
+#. A new flop that the update hung on a clock net that feeds leaf buffers
+   moves below the nearest of those buffers, which carries the same clock,
+   so that it sits at leaf level like the base flops.
 #. Every tie cell that the netlist update added for a pin that turned
    constant is removed, and the pin takes the net of the nearest base tie
    cell of the same kind.
@@ -868,12 +870,41 @@ wider cell, shifted by one to ten sites. Limiting that repair to cells of
 the same footprint changed nothing, since the kit's libraries give no cell a
 footprint.
 
+Ninth attempt, on the base of run 015
+-------------------------------------
+
+The base of run 015 carries the mended RTL and the released pins. With the
+same patch and choices, the update adds 298 to 307 cells on it against 273
+on the recovered base, because its solver matches fewer nets of the new
+logic to the layout. Three steps changed: the second setup repair swaps
+thresholds only, the polarity step keeps its best answer, and new flops move
+below leaf buffers (run 015).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Added or moved
+     - Setup, hold (ps)
+   * - eighth attempt unchanged, the placer's pins
+     - 363 (307 added, 56 moved)
+     - not judged
+   * - threshold swaps only, best polarity answer, released pins
+     - 312 (299 added, 13 moved)
+     - +4.3, +4.9
+   * - and new flops below leaf buffers
+     - **308 (298 added, 10 moved)**
+     - **+4.1, +5.5**
+
+The moved cells are base cells that the last setup repair after routing
+resized, in rows where a larger cell has no room in place. Run 015 lists the
+attempts to keep them in place, each of which left setup short.
+
 Open points
 -----------
 
-* The limit is met with 2 instances in hand on the recovered base (13 on
-  the base of release 1.0). The update's spread between runs is 3 to 25
-  cells for small changes, so a later change of the patch or of the base
-  can use up that margin.
+* The limit of 300 is missed by 8 on the base of run 015. It was met with 2
+  instances in hand on the recovered base and 13 on the base of release
+  1.0. The update's count moves with the base netlist.
 * The counter's read path takes two cells a bit (an inverter for ``Q``,
   since no scan flop has a ``Q`` output, and the OR into the read data).

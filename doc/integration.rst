@@ -83,29 +83,26 @@ pins of the flops and macros, without the top's driver:
      - Revision B, SS
      - Revision B, FF
    * - ``clk`` insertion, min / mean / max (ps)
-     - 253.4 / 268.8 / 281.6
-     - 167.8 / 179.1 / 192.1
-     - 237.4 / 269.1 / 281.8
-     - 160.3 / 179.3 / 193.3
+     - 245.1 / 262.6 / 281.9
+     - 157.7 / 175.4 / 191.5
+     - 245.3 / 262.8 / 282.0
+     - 157.8 / 175.4 / 191.5
    * - ``clk`` skew (ps)
-     - 28.2
-     - 24.2
-     - 44.4
-     - 33.0
+     - 36.8
+     - 33.7
+     - 36.7
+     - 33.7
    * - ``cfg_clk`` insertion, mean (ps)
-     - 278.9
-     - 176.4
-     - 279.8
-     - 176.8
+     - 285.8
+     - 177.3
+     - 285.8
+     - 177.3
 
 The figures are those of the clock report (``make clock-report``, run by
-``make own-checks``) on the views of release 1.1, built at commit
-``7317918`` (runs 012 and 013). The plan allows 380 ps of insertion at SS,
-so that the block balances with the shader cores. The 20 flops that
-revision B adds join existing leaves of the tree, and the earliest of them
-sets revision B's minimum, which widens its skew. The top balances the block
-to the mean insertion, which differs by 0.3 ps at SS and 0.2 ps at FF
-between the revisions.
+``make own-checks``) on the views of run 015, built at commit ``9fae4e9``.
+The plan allows 380 ps of insertion at SS, so that the block balances with
+the shader cores. The 20 flops that revision B adds hang below existing leaf
+buffers of the tree, so revision B's insertion is the base's within 0.2 ps.
 
 Pin skew between ``clk`` and ``cfg_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,20 +131,30 @@ timer reports the two pin arrivals with its derates.
      - 41
      - 22
 
-We derive the bound from the insertion figures above:
+The bound was derived from the insertion figures of release 1.1, where the
+``cfg_clk`` mean insertion was 10.1 ps above the ``clk`` mean at SS and 2.7 ps
+below it at FF:
 
-* A top that balances each pin to its own mean insertion drives ``cfg_clk``
-  10.1 ps ahead of ``clk`` at SS and 2.7 ps behind it at FF in the base. In
-  revision B the figures are 10.7 ps ahead and 2.5 ps behind.
+* A top that balanced each pin to its own mean insertion then drove
+  ``cfg_clk`` 10.1 ps ahead of ``clk`` at SS and 2.7 ps behind it at FF.
 * The top's tree is balanced at one corner and follows the other only as
-  its delays scale. We take the ratio of the block's own ``clk`` insertion,
-  179.1 / 268.8 = 0.67. Balanced at SS, the 10.7 ps become 7.1 ps ahead at
-  FF. Balanced at FF, the 2.7 ps become 4.1 ps behind at SS, which the SS
-  figure covers.
+  its delays scale, by the ratio of the block's own ``clk`` insertion at FF
+  and SS (0.67). Balanced at SS, 10.7 ps ahead at SS become 7.1 ps at FF.
+  Balanced at FF, 2.7 ps behind become 4.1 ps at SS, which the SS figure
+  covers.
 * The integrator keeps 10 ps at SS and 6.7 ps at FF for its own balancing
   error and derates. With 5% early and late, 10 ps is the spread of two
   separate clock paths of 100 ps each at SS.
 * The sums, 20.7 ps at SS and 13.8 ps at FF, are rounded up.
+
+In the layout of run 015 the ``cfg_clk`` mean insertion is 23.1 ps above the
+``clk`` mean at SS and 1.9 ps above it at FF, because the ``cfg_clk`` tree of
+101 sinks came out longer. A top that balanced each pin to its own mean
+would now drive ``cfg_clk`` 23.1 ps ahead at SS, outside the bound. The top
+therefore balances the ``cfg_clk`` pin to the ``clk`` pin within the bound,
+not to its own mean insertion. The block's own ``cfg_clk`` sinks then arrive
+up to 23 ps after the ``clk`` sinks, which the sign-off timing of the block
+already includes. The bound in the constraints stays as derived.
 
 The constraints set the bound as an uncertainty from each clock to the
 other. The timer takes such an uncertainty in place of the common one
@@ -196,7 +203,7 @@ The port budgets of the constraints (meshlet 315 ps, replay 405 ps, AXI4
 mode. ``make handoff-check`` reads each revision's slow and fast timing model
 and compares its setup, hold and clock-to-output arcs with the same budgets,
 counted from the clock arrival file. The smallest margins that it reports
-on the views of release 1.1 (commit ``7317918``):
+on the views of run 015 (commit ``9fae4e9``):
 
 .. list-table:: Smallest margin of each port group in ps, base / revision B
    :header-rows: 1
@@ -207,42 +214,42 @@ on the views of release 1.1 (commit ``7317918``):
      - Output late, SS
      - Output early, FF
    * - Meshlet stream (``clk``)
-     - +257.4 / +256.8
-     - +16.4 / +16.1
-     - +74.2 / +72.4
-     - +94.3 / +94.0
+     - +200.4 / +202.2
+     - +25.1 / +23.7
+     - +131.5 / +133.3
+     - +71.7 / +70.3
    * - Replay (``clk``)
-     - +75.6 / +75.0
-     - +21.7 / +21.4
-     - +52.3 / +48.6
-     - +43.2 / +42.9
+     - +96.0 / +97.7
+     - +24.3 / +23.5
+     - +57.3 / +59.0
+     - +47.6 / +46.2
    * - AXI4 master (``clk``)
-     - +43.3 / +42.8
-     - +16.1 / +15.8
-     - +71.0 / +70.6
-     - +38.7 / +38.3
+     - +32.5 / +34.3
+     - +19.9 / +18.5
+     - +64.2 / +65.8
+     - +39.4 / +38.0
    * - AXI4-Lite slave (``cfg_clk``)
-     - +615.6 / +615.3
-     - +15.4 / +15.6
-     - +477.3 / +477.0
-     - +56.1 / +56.1
+     - +609.5 / +609.2
+     - +12.9 / +13.0
+     - +531.6 / +531.3
+     - +50.0 / +50.0
    * - Scan chains 1 to 15 (``clk``)
-     - +113.9 / +113.3
-     - +15.1 / +14.8
-     - +106.2 / +105.7
-     - +41.7 / +41.4
+     - +66.5 / +68.2
+     - +26.2 / +24.8
+     - +105.9 / +107.7
+     - +31.8 / +30.3
 
 Output arcs are read at the constraints' load of 5 fF on top of the port's
 own pin capacitance, as a top's timer adds them. The models carry the clock
-tree's latency as well. At SS the ``clk`` pin's latency runs from 226.6 to
-268.8 ps in the base and from 210.2 to 269.1 ps in revision B, and at FF from
-155.4 to 187.7 ps in the base and from 146.8 to 189.0 ps in revision B. The
-pin capacitance of ``clk`` is 3.081 fF at SS and 3.577 fF at FF in both
+tree's latency as well. At SS the ``clk`` pin's latency runs from 219.4 to
+270.9 ps in the base and from 219.5 to 271.0 ps in revision B, and at FF from
+148.6 to 187.8 ps in the base and from 148.7 to 187.9 ps in revision B. The
+pin capacitance of ``clk`` is 2.685 fF at SS and 3.180 fF at FF in both
 revisions. On the release 1.0 models, flat timing with the sign-off
 constraints read inputs 5 to 11 ps worse than the models, because the
 constraints' input driving cell is not in them, and outputs 9 to 20 ps
 better, because clock-path pessimism is not removed in them. That comparison
-was not made again on the models of release 1.1.
+was not made again on later models.
 
 AXI4 master
 -----------
@@ -259,26 +266,26 @@ request.
 Power and IR drop
 -----------------
 
-The power at the sustained workload (bench run ``workload``, 7,278 ns of
-activity, typical corner) is 190.3 mW in the base (run 012), and the same
-in revision B (7,244 ns, run 013). The 24 SRAM
-macros take 164.0 mW of it in two parts. Their Liberty models give 122.8 mW
-at the workload's activity, as the sign-off power run's list of instances
-shows, and the specification's macro powers add 41.2 mW on top (1.2 mW for
-each of the 16 register files, 2.0 mW for each of the four 256 x 64
-memories and 3.5 mW for each of the four 256 x 128 memories). Both parts are
-estimates, because the models are the kit's example SRAM views. The standard
-cells take 26.3 mW: the clock network 12.6 mW, the registers 9.8 mW and
-other logic 3.9 mW, with 0.2 mW of leakage among them. Glitch power is left
-out, because the activity comes from a simulation without cell delays.
+The power at the sustained workload (bench run ``workload``, typical corner)
+is 191.9 mW in the base (sign-off run ``base-015``) and 191.9 mW in
+revision B (``revb-015``). The 24 SRAM macros take 164.0 mW of it in two
+parts. Their Liberty models give 122.8 mW at the workload's activity, as the
+sign-off power run's list of instances shows, and the specification's macro
+powers add 41.2 mW on top (1.2 mW for each of the 16 register files, 2.0 mW
+for each of the four 256 x 64 memories and 3.5 mW for each of the four
+256 x 128 memories). Both parts are estimates, because the models are the
+kit's example SRAM views. The standard cells take 27.9 mW in the base: the
+clock network 12.2 mW, the registers 11.7 mW and other logic 4.0 mW. Glitch
+power is left out, because the activity comes from a simulation without cell
+delays.
 
 The static IR drop of the block, with the supply fed over its own M9 straps,
-is 1.54% on VDD (10.8 mV of 0.7 V) and 1.12% on VSS (7.8 mV) in the base
-(sign-off run ``base-012``). The drops of the levels add, so of the chip's
-budget of 2% a rail the block uses 77% on VDD and 56% on VSS. The top's grid
-must deliver the supply to the block's M9 straps within the remaining 0.46%
-on VDD (3.2 mV) and 0.88% on VSS (6.2 mV),
-measured at the block's straps under this power.
+is 1.38% on VDD (9.7 mV of 0.7 V) and 1.10% on VSS (7.7 mV) in the base
+(sign-off run ``base-015``). The drops of the levels add, so of the chip's
+budget of 2% a rail the block uses 69% on VDD and 55% on VSS. The top's grid
+must deliver the supply to the block's M9 straps within the remaining 0.62%
+on VDD (4.3 mV) and 0.90% on VSS (6.3 mV), measured at the block's straps
+under this power.
 
 Pins and floorplan
 ------------------
