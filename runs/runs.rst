@@ -210,6 +210,28 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 31,401
      - release runs: base SIGNOFF PASS (30 checks), revision B SIGNOFF
        PASS (31 checks); 134.4 minutes in all
+   * - 015
+     - mended RTL, pin skew bound, released pins
+     - views
+     - +14.0
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 31,553
+     - ``base-015``: SIGNOFF PASS, 29 checks, recorded; 27.9 mW outside
+       the macros
+   * - 015
+     - revision B on the run 015 base
+     - ECO
+     - +4.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 308 instances added or moved
+     - ``revb-015``: SIGNOFF PASS, 30 checks, recorded; 27.9 mW outside
+       the macros
 
 Cell area includes the macros from run 002 on. Sign-off run ``base-004`` was
 stopped by the kernel's out-of-memory killer after 22 minutes, while the
@@ -219,6 +241,6 @@ alone as ``base-005``. Earlier, ``base-001`` was stopped the same way. A
 sign-off run needs about 12 GB for its own process and must run alone. Sign-off runs are named by
 their output folder under ``build/signoff`` (run 004: ``base-003``, run 005:
 ``base-004``, run 006: ``base-007`` and ``base-009``, revision B: ``revb-001``,
-run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``, run 012: ``base-012a`` and ``base-012``, run 013: ``revb-013``, run 014: ``base`` and ``revb`` in the clone's own build folder). Run 007 gives
+run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``, run 012: ``base-012a`` and ``base-012``, run 013: ``revb-013``, run 014: ``base`` and ``revb`` in the clone's own build folder, run 015: ``base``, stopped once for the pins, ``base``, ``base-015`` and ``revb-015``). Run 007 gives
 its figures at global routing without repair, so its WNS is not comparable
 with the routed runs.
