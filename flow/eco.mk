@@ -47,7 +47,9 @@ eco-synth: eco-rtl eco-choices
 
 # The revised netlist with the base's clock gates, register names, scan flops
 # and chains, so that only the changed logic differs from the base layout.
-eco-netlist: eco-synth place
+# The chains are read as the clock tree stage restitched them, which the
+# routed base keeps, so this stage waits for the base route.
+eco-netlist: eco-synth route
 	$(ECO_STAGE) netlist --inputs $(ECO_RESULTS)/1_synth.v $(BASE_RESULTS)/1_synth.v $(BASE_RESULTS)/reports/scan_chains.txt \
 	  eco/graft_gates.py eco/revb_netlist.tcl eco/counter_cells.py eco/polarity.py flow/scan_swap.tcl $(FLOW_COMMON) \
 	  --outputs 2_eco.v 2_eco_scan.v -- \
