@@ -39,9 +39,108 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_status $held LOCKED
+set base_places {}
+foreach name $held {
+  set inst [$block findInst $name]
+  dict set base_places $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 
 # NETLIST CHANGE
 source $::env(ECO_HOOK)
+
+# INVERTERS ABSORBED
+# The update puts an inverter behind a gate where a new gate reads the
+# inverse of its output. Where that inverter is the only reader, it goes and
+# the gate takes its inverting twin (AND2 and NAND2, AO21 and AOI21, and so
+# on), small drives included. A base gate takes the twin only where it is no
+# wider, so that it keeps its place.
+proc drive_of {name} {
+  if {![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7} $name -> point whole - fraction]} { return 0.0 }
+  if {$point eq "p"} { return [expr {double("0.$whole")}] }
+  if {$fraction ne ""} { return [expr {double("$whole.$fraction")}] }
+  return [expr {double($whole)}]
+}
+
+proc inverting_twin {master kept} {
+  set name [$master getName]
+  if {![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR)([0-9]*)x[0-9pf]+_ASAP7_75t_(R|L|SL)$} $name -> family digits flavour]} {
+    return ""
+  }
+  set twin_family [dict get {AO AOI OA OAI AOI AO OAI OA AND NAND NAND AND OR NOR NOR OR} $family]
+  set drive [drive_of $name]
+  set best ""
+  set best_score 1e9
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      set other_name [$other getName]
+      if {![regexp "^${twin_family}${digits}x\[0-9pf\]+_ASAP7_75t_${flavour}\$" $other_name]} continue
+      if {$kept && [$other getWidth] > [$master getWidth]} continue
+      if {$kept} {
+        set score [expr {-[drive_of $other_name]}]
+      } else {
+        set score [expr {abs(log(max([drive_of $other_name], 0.1) / max($drive, 0.1)))}]
+      }
+      if {$score < $best_score} {
+        set best $other_name
+        set best_score $score
+      }
+    }
+  }
+  return $best
+}
+
+global_route -start_incremental
+set absorbed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $held_names [$inst getName]]} continue
+  if {![string match INV* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0} continue
+  set driver_pin NULL
+  set readers 0
+  foreach pin [$input getITerms] {
+    if {[$pin isOutputSignal]} { set driver_pin $pin } else { incr readers }
+  }
+  if {$driver_pin eq "NULL" || $readers != 1} continue
+  set driver [$driver_pin getInst]
+  set twin [inverting_twin [$driver getMaster] [dict exists $held_names [$driver getName]]]
+  if {$twin eq ""} continue
+  set status [$driver getPlacementStatus]
+  $driver setPlacementStatus PLACED
+  replace_cell $driver $twin
+  $driver setPlacementStatus $status
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  set driver_pin [$driver findITerm Y]
+  $driver_pin disconnect
+  $driver_pin connect $output
+  odb::dbNet_destroy $input
+  incr absorbed
+}
+puts "inverters absorbed: $absorbed"
+
+# BASE CELLS BACK IN PLACE
+# The update builds a few base cells anew under their own names and places
+# them elsewhere. Each goes back to its base place, and new cells there
+# give way.
+set restored 0
+dict for {name place} $base_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign $place master x y orient
+  lassign [$inst getLocation] now_x now_y
+  if {[[$inst getMaster] getName] ne $master || ($now_x == $x && $now_y == $y)} continue
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  incr restored
+}
+puts "base cells back in place: $restored"
+detailed_placement
+global_route -end_incremental
 
 # SETUP BY THRESHOLD SWAPS
 # Paths that the new logic left late are mended by threshold swaps alone,
@@ -228,6 +327,159 @@ if {[worst_slack -min] < 0} {
 # keep every footprint and pin, so the routed wires stay as they are.
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 3 -sequence vt_swap -match_cell_footprint -skip_cell_moves
+  write_results $fill_masters
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results/5_route.spef
+  read_spef $results/5_route.spef
+}
+
+# NEW CELLS NEAR LATE DRIVERS
+# A new cell placed far from a base driver that it loads adds a long wire to
+# that driver, and on late paths these drivers are small. For the worst 200
+# late ends, each such new cell moves next to the driver, and new cells are
+# sized for their new wires with the base cells untouched. Two rounds.
+set new_names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $held_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    dict set new_names [$inst getName] 1
+  }
+}
+
+proc late_driver_moves {new_names} {
+  set block [ord::get_db_block]
+  set moves {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set driver_name [get_full_name [get_property $pin instance]]
+      if {[dict exists $new_names $driver_name]} continue
+      set driver [$block findInst $driver_name]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getLocation] driver_x driver_y
+      set net [[$driver findITerm [get_property $pin lib_pin_name]] getNet]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![dict exists $new_names [$inst getName]]} continue
+        if {[string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 3000} {
+          dict set moves [$inst getName] [list $driver_x $driver_y]
+        }
+      }
+    }
+  }
+  return $moves
+}
+
+for {set round 0} {$round < 2 && [worst_slack -max] < 0} {incr round} {
+  remove_fillers
+  set_placement_status $held LOCKED
+  global_route -start_incremental
+  set moves [late_driver_moves $new_names]
+  dict for {name place} $moves {
+    [$block findInst $name] setLocation {*}$place
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set_dont_touch $held
+  repair_timing -setup -setup_margin 3 -sequence {size swap} -skip_cell_moves -skip_buffering \
+    -skip_gate_cloning -skip_last_gasp -skip_remap
+  unset_dont_touch $held
+  detailed_placement
+  global_route -end_incremental
+  set_placement_status $held PLACED
+  filler_placement $fill_masters
+  global_connect
+  detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  write_results $fill_masters
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results/5_route.spef
+  read_spef $results/5_route.spef
+  puts "late drivers, round $round: [dict size $moves] new cells moved, setup [worst_slack -max]"
+}
+
+# SIZES IN PLACE
+# A base cell may take a larger size only where its row has room on its
+# right up to the next base cell, or a macro; new cells there give way. A
+# size that does not fit, and any shift that the repair makes, is taken back,
+# and the cell keeps its size in the next round.
+proc base_room {held_names} {
+  set block [ord::get_db_block]
+  set rows {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $held_names [$inst getName]]} continue
+    dict lappend rows [$box yMin] [list [$box xMin] [$box yMax] [$inst getName]]
+  }
+  set core_right [[$block getCoreArea] xMax]
+  set room {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $cells $i] x0 y1 name
+      if {![dict exists $held_names $name]} continue
+      set limit [expr {$i + 1 < $count ? [lindex $cells [expr {$i + 1}] 0] : $core_right}]
+      foreach macro $macros {
+        lassign $macro macro_x0 macro_y0 macro_x1 macro_y1
+        if {$macro_y0 < $y1 && $macro_y1 > $y && $macro_x0 >= $x0 && $macro_x0 < $limit} { set limit $macro_x0 }
+      }
+      dict set room $name [expr {$limit - $x0}]
+    }
+  }
+  return $room
+}
+
+if {[worst_slack -max] < 0} {
+  remove_fillers
+  global_route -start_incremental
+  set room [base_room $held_names]
+  set start_places {}
+  foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set start_places $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  set frozen {}
+  for {set round 0} {$round < 6} {incr round} {
+    if {$frozen ne {}} { set_dont_touch $frozen }
+    repair_timing -setup -setup_margin 3 -sequence {size swap vt_swap} -skip_cell_moves -skip_buffering \
+      -skip_gate_cloning -skip_last_gasp -skip_remap
+    if {$frozen ne {}} { unset_dont_touch $frozen }
+    set taken_back 0
+    dict for {name place} $start_places {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $room $name]} continue
+      lassign $place master x y orient
+      lassign [$inst getLocation] now_x now_y
+      set in_place [expr {$now_x == $x && $now_y == $y && [$inst getOrient] eq $orient}]
+      if {$in_place && ([[$inst getMaster] getName] eq $master || [[$inst getMaster] getWidth] <= [dict get $room $name])} continue
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      replace_cell $inst $master
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus $status
+      lappend frozen $name
+      incr taken_back
+    }
+    puts "sizes in place, round $round: $taken_back taken back, setup [worst_slack -max]"
+    if {$taken_back == 0} break
+  }
+  set_placement_status $held LOCKED
+  detailed_placement
+  set_placement_status $held PLACED
+  global_route -end_incremental
+  filler_placement $fill_masters
+  global_connect
+  detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   write_results $fill_masters
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $results/5_route.spef
