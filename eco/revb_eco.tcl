@@ -61,6 +61,26 @@ proc drive_of {name} {
   return [expr {double($whole)}]
 }
 
+# Input pins in name order, and the pairing of two such lists where each pin
+# keeps its letter (AO331 has C where AOI331 has C1).
+proc signal_inputs {master} {
+  set names {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { lappend names [$mterm getName] }
+  }
+  return [lsort $names]
+}
+
+proc pin_pairs {from to} {
+  if {[llength $from] != [llength $to]} { return {} }
+  set pairs {}
+  foreach old $from new $to {
+    if {[string index $old 0] ne [string index $new 0]} { return {} }
+    lappend pairs $old $new
+  }
+  return $pairs
+}
+
 proc inverting_twin {master kept} {
   set name [$master getName]
   if {![regexp {^(AOI|OAI|AO|OA|NAND|NOR|AND|OR)([0-9]*)x[0-9pf]+_ASAP7_75t_(R|L|SL)$} $name -> family digits flavour]} {
@@ -75,6 +95,7 @@ proc inverting_twin {master kept} {
       set other_name [$other getName]
       if {![regexp "^${twin_family}${digits}x\[0-9pf\]+_ASAP7_75t_${flavour}\$" $other_name]} continue
       if {$kept && [$other getWidth] > [$master getWidth]} continue
+      if {[pin_pairs [signal_inputs $master] [signal_inputs $other]] eq {}} continue
       if {$kept} {
         set score [expr {-[drive_of $other_name]}]
       } else {
@@ -90,10 +111,15 @@ proc inverting_twin {master kept} {
 }
 
 global_route -start_incremental
-set absorbed 0
+set inverters {}
 foreach inst [$block getInsts] {
-  if {[dict exists $held_names [$inst getName]]} continue
-  if {![string match INV* [[$inst getMaster] getName]]} continue
+  if {![dict exists $held_names [$inst getName]] && [string match INV* [[$inst getMaster] getName]]} {
+    lappend inverters [$inst getName]
+  }
+}
+set absorbed 0
+foreach name $inverters {
+  set inst [$block findInst $name]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0} continue
@@ -106,10 +132,39 @@ foreach inst [$block getInsts] {
   set driver [$driver_pin getInst]
   set twin [inverting_twin [$driver getMaster] [dict exists $held_names [$driver getName]]]
   if {$twin eq ""} continue
+  # The twin keeps the driver's name and place. Where its pins are named
+  # otherwise, the cell is built anew, since a swap keeps pins by name.
+  set twin_master [[ord::get_db] findMaster $twin]
+  set pairs [pin_pairs [signal_inputs [$driver getMaster]] [signal_inputs $twin_master]]
   set status [$driver getPlacementStatus]
-  $driver setPlacementStatus PLACED
-  replace_cell $driver $twin
-  $driver setPlacementStatus $status
+  set same_pins 1
+  foreach {old new} $pairs {
+    if {$old ne $new} { set same_pins 0 }
+  }
+  if {$same_pins} {
+    $driver setPlacementStatus PLACED
+    replace_cell $driver $twin
+    $driver setPlacementStatus $status
+  } else {
+    set driver_name [$driver getName]
+    set location [$driver getLocation]
+    set orient [$driver getOrient]
+    set input_nets {}
+    foreach {old new} $pairs {
+      dict set input_nets $new [[$driver findITerm $old] getNet]
+    }
+    set driver_output [[$driver findITerm Y] getNet]
+    $driver setPlacementStatus PLACED
+    odb::dbInst_destroy $driver
+    set driver [odb::dbInst_create $block $twin_master $driver_name]
+    $driver setOrient $orient
+    $driver setLocation {*}$location
+    $driver setPlacementStatus $status
+    dict for {pin net} $input_nets {
+      [$driver findITerm $pin] connect $net
+    }
+    [$driver findITerm Y] connect $driver_output
+  }
   [$inst findITerm A] disconnect
   [$inst findITerm Y] disconnect
   odb::dbInst_destroy $inst
