@@ -179,7 +179,8 @@ puts "inverters absorbed: $absorbed"
 # BASE CELLS BACK IN PLACE
 # The update builds a few base cells anew under their own names and places
 # them elsewhere. Each goes back to its base place, and new cells there
-# give way.
+# give way. The new cells that it drives follow it, since a small base
+# driver left 34 um from its loads broke the slew limit.
 set restored 0
 dict for {name place} $base_places {
   set inst [$block findInst $name]
@@ -191,6 +192,13 @@ dict for {name place} $base_places {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus LOCKED
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      set load_inst [$load getInst]
+      if {$load_inst ne $inst && [$load_inst getPlacementStatus] eq "PLACED"} { $load_inst setLocation $x $y }
+    }
+  }
   incr restored
 }
 puts "base cells back in place: $restored"
@@ -574,6 +582,8 @@ proc count_drc {file} {
 
 set summary [open $reports/5_route.summary w]
 puts $summary "drc [count_drc $reports/5_route_drc.rpt]"
+puts $summary "slew_violations [sta::max_slew_violation_count]"
+puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
 foreach corner $corners {
   foreach side {max min} check {setup hold} {
     puts $summary [format "%s_%s_wns_ps %.1f" $corner $check [worst_slack -$side -scene $corner]]
