@@ -104,6 +104,15 @@ ECO steps
    timed on extracted wires. Repair of the new cells only sizes them and
    swaps pins and thresholds: it adds no buffer for setup, moves no cell,
    copies no gate and rebuilds no cone of logic.
+#. An inverter that the update added as the only reader of its driver's
+   output goes, and the driver takes its inverting twin (AND2 and NAND2,
+   AO21 and AOI21, and so on), small drives included. A base driver takes
+   a twin only where it is no wider, so that it keeps its place. A twin
+   whose input pins are named otherwise (``AO331`` has ``C`` where
+   ``AOI331`` has ``C1``) is built anew under the driver's name and place,
+   since a swap keeps pins by name. A base cell that the update built anew
+   under its own name goes back to its base place, and the new cells that
+   it drives follow it.
 #. The paths that are still late are mended by a second setup repair that
    may change base cells too, but only by threshold swaps, which keep every
    width, with a margin of 20 ps on the estimated wires. That margin covers
@@ -119,8 +128,17 @@ ECO steps
    changed nets are routed in detail. Hold is checked on extracted wires,
    and only ends that miss get a hold cell. Ends that miss setup on
    extracted wires get threshold swaps alone (margin 3 ps), which leave the
-   wires as routed. Ends that still miss take larger sizes on their paths,
-   after which the changed nets are routed again.
+   wires as routed.
+#. For the 200 worst late ends, each new cell that loads a base driver on
+   the path from more than 3 um moves next to that driver, and the new
+   cells are sized for their new wires with the base cells held. The
+   changed nets are routed and extracted again, in two rounds at most.
+#. A base cell on a late path may then take a larger size only where its
+   row has room up to the next base cell or macro, and new cells there give
+   way. A size that does not fit, or a shift made by the repair's own
+   legalization, is taken back and the cell is held in the next round, so
+   that no base cell moves. Ends that still miss after that take larger
+   sizes that may shift base cells, and the changed nets are routed again.
 #. The finishing stage runs on the ECO database as it does for the base.
 #. ``eco/count_changes.py`` compares the base and ECO DEF files and lists
    every added, removed, resized and moved instance in
@@ -900,11 +918,39 @@ The moved cells are base cells that the last setup repair after routing
 resized, in rows where a larger cell has no room in place. Run 015 lists the
 attempts to keep them in place, each of which left setup short.
 
+Tenth attempt, on the same base
+-------------------------------
+
+The worst path before the last repair ran through base cells only, but two
+small base drivers on it had taken new loads 52 and 63 um away, which cost
+them 62 ps each. Four steps were added: inverters absorbed into their
+drivers, base cells that the update built anew put back in place, new cells
+moved next to the late base drivers they load, and base cells sized only
+where their rows have room (run 016).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Added or moved
+     - Setup, hold (ps)
+   * - ninth attempt
+     - 308 (298 added, 10 moved)
+     - +4.1, +5.5
+   * - inverters absorbed (twins swapped by pin name, not equivalent)
+     - 304 (290 added, 14 moved)
+     - +3.6, +6.1
+   * - all four steps
+     - **291 (291 added, 0 moved)**
+     - **+4.3, +5.3**
+
 Open points
 -----------
 
-* The limit of 300 is missed by 8 on the base of run 015. It was met with 2
-  instances in hand on the recovered base and 13 on the base of release
-  1.0. The update's count moves with the base netlist.
-* The counter's read path takes two cells a bit (an inverter for ``Q``,
-  since no scan flop has a ``Q`` output, and the OR into the read data).
+* The limit of 300 is met with 9 instances in hand on the base of run 015.
+  The update's count moves with the base netlist (273 added on the
+  recovered base, 298 on the base of run 015), so a new base needs a new
+  count.
+* For 7 of the 16 counter bits the read path takes two cells (an inverter
+  for ``Q``, since no scan flop has a ``Q`` output, and the AO21 into the
+  read data). The other 9 bits read ``QN`` through one OAI21.

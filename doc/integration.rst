@@ -268,7 +268,7 @@ Power and IR drop
 
 The power at the sustained workload (bench run ``workload``, typical corner)
 is 191.9 mW in the base (sign-off run ``base-015``) and 191.9 mW in
-revision B (``revb-015``). The 24 SRAM macros take 164.0 mW of it in two
+revision B (``revb-016``). The 24 SRAM macros take 164.0 mW of it in two
 parts. Their Liberty models give 122.8 mW at the workload's activity, as the
 sign-off power run's list of instances shows, and the specification's macro
 powers add 41.2 mW on top (1.2 mW for each of the 16 register files, 2.0 mW

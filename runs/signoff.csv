@@ -24,16 +24,16 @@ loris_mbr-revb,bench_replay_full_miss_rate_pct,99.59
 loris_mbr-revb,bench_replay_hit_latency_cycles,4
 loris_mbr-revb,bench_replay_miss_rate_pct,70.82
 loris_mbr-revb,bench_replay_rate_pct,100
-loris_mbr-revb,cell_area_um2,19218.9
+loris_mbr-revb,cell_area_um2,19220.4
 loris_mbr-revb,core_area_um2,48071.7
 loris_mbr-revb,die_area_um2,50023.8
 loris_mbr-revb,excepted_endpoints,6
 loris_mbr-revb,exceptions,8
-loris_mbr-revb,hold_slack_ns,0.011275
+loris_mbr-revb,hold_slack_ns,0.011315
 loris_mbr-revb,max_delays_ns,0.9009
 loris_mbr-revb,period_ns,0.9009
-loris_mbr-revb,power_mw,191.91
-loris_mbr-revb,setup_slack_ns,0.013444
+loris_mbr-revb,power_mw,191.911
+loris_mbr-revb,setup_slack_ns,0.01516
 loris_mbr-revb,synth_cells,90601
 loris_mbr-revb,timed_endpoints,134241
-loris_mbr-revb,wire_length_um,1.06039e+06
+loris_mbr-revb,wire_length_um,1.06063e+06
