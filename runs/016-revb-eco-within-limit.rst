@@ -224,4 +224,8 @@ Not checked
   ``base-015`` are those of run 015.
 * The new steps were tried on this base only. On another base the update's
   count and the room in the rows differ.
-* No release call was made, and no CI run from a fresh clone of this commit.
+* No release call was made. A run of ``.ci/run`` from a fresh clone of
+  commit ``8c03314`` with an empty ``HOME`` and an empty stage cache passed in
+  21.4 minutes, and ``make eco`` in that clone wrote the same routed DEF as
+  the build that ``revb-016`` judged; no other rebuild from a clean checkout
+  was made.
