@@ -39,6 +39,15 @@ def revision_b(work):
     return target
 
 
+def lane_config(work, bench_top, lanes):
+    """A configuration that runs the bench with LANES of the design set to the given count, and its name, which
+    takes the place of the bench top."""
+    path = work / "lanes.sv"
+    path.write_text(f"config bench_lanes;\n  design {bench_top};\n"
+                    f"  instance {bench_top}.dut use #(.LANES({lanes}));\nendconfig\n")
+    return path, "bench_lanes"
+
+
 def judge(code, log, plusargs):
     """The run's verdict and a short reason."""
     if code == "timeout":
@@ -69,9 +78,13 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "bench-sim"))
     parser.add_argument("--simulator", help="simulator command with {files} and {top} (default $SIM_RTL)")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for each run")
+    parser.add_argument("--run", action="append", metavar="PLUSARGS", help="plusargs of one run, such as "
+                        "+test=replay_lines, in place of the design's list (may be repeated)")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), help="lane count of the design, set through a "
+                        "configuration (default the design's own)")
     args = parser.parse_args()
 
-    label = "REVB RTL" if args.revb else "RTL"
+    label = ("REVB RTL" if args.revb else "RTL") + (f" {args.lanes} LANES" if args.lanes else "")
     simulator = args.simulator or os.environ.get("SIM_RTL")
     if not simulator or "{files}" not in simulator or "{top}" not in simulator:
         print("no simulator command with {files} and {top} (SIM_RTL is set by the make include of the tools)")
@@ -79,7 +92,10 @@ def main():
         return 1
 
     # SOURCES
-    work = Path(args.work).resolve() / ("revb" if args.revb else "base")
+    variant = "revb" if args.revb else "base"
+    if args.lanes:
+        variant += f"-lanes{args.lanes}"
+    work = Path(args.work).resolve() / variant
     work.mkdir(parents=True, exist_ok=True)
     try:
         design_path = revision_b(work) if args.revb else Path(args.design).resolve()
@@ -88,7 +104,13 @@ def main():
         files = [f"+incdir+{ROOT / folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
         files += [ROOT / name for name in design["files"] + bench["files"]]
         period = design["clocks"][0]["period_ns"]
+        top = bench["top"]
+        if args.lanes:
+            config, top = lane_config(work, top, args.lanes)
+            files.append(config)
         runs = bench["plusargs"]
+        if args.run:
+            runs = [plusargs + " +revb" if args.revb else plusargs for plusargs in args.run]
     except (OSError, KeyError, IndexError, ValueError, RuntimeError) as error:
         print(error)
         print(f"BENCH {label} FAIL")
@@ -108,7 +130,7 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         command = f"{simulator} {plusargs} +period_ns={period}"
         start = time.monotonic()
-        code, log = run_simulation(command, folder, files, bench["top"], args.timeout)
+        code, log = run_simulation(command, folder, files, top, args.timeout)
         seconds = time.monotonic() - start
         verdict, reason = judge(code, log, plusargs)
         if verdict != "PASS":
