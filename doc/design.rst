@@ -162,7 +162,14 @@ same cycle (a chained read), at the line's link or at the next request's head,
 and checks its tag from registers in the cycle after. A chained line that
 misses is dropped, and the fetcher returns to it through its tag lookup.
 Chained reads are made only while the request's walker is idle or probing its
-head, so that a walker that reads memory is not overtaken. ``req_ready`` is ``enable``, not ``drain``, and queue space, from
+head, so that a walker that reads memory is not overtaken. The fetcher goes
+from the end of a list, or from the output of an empty request, straight to
+the tag lookup of the next request's head whenever that request's record is
+known and not empty. When a line that ends its list goes straight to the
+emitter and the next request is empty, that request's output goes into the
+next-line register in the same cycle, and the fetcher moves on to the request
+after it. The fetcher thus keeps the emitter busy on lines of two entries and
+on empty requests as well as on one-entry lines. ``req_ready`` is ``enable``, not ``drain``, and queue space, from
 flops only. ``busy`` is high from the cycle after a request handshake until its
 last output has been accepted and every read that it issued has returned. A
 read ID is used again only after its R data is back. ``outstanding`` is high while an AR handshake is

@@ -274,6 +274,14 @@ module mbr_replay
   logic [SLOTS-1:0]   walker_beat_err;
   logic               fetch_issue;
   logic               chain_issue;
+  logic               start_chain;    // a request's head read as it starts
+  logic               nxt_token;
+  logic               start_arriving;
+  logic               start_ready;
+  logic               start_empty;
+  logic [BLOCK_W-1:0] start_head;
+  logic [COUNT_W-1:0] start_count;
+  logic               fetch_more;
   logic [7:0]         chain_line;
   logic               line_out;       // a line leaves the RAMs for the emitter
   logic [BLOCK_W-1:0] fetch_block;
@@ -363,7 +371,7 @@ module mbr_replay
   logic [31:0]        link_word;
 
   assign link_word = {line_count, 8'b0, r_link};
-  assign ram_address = r_beat ? r_line : (line_out ? chain_line : fetch_block[7:0]);
+  assign ram_address = r_beat ? r_line : (line_out ? chain_line : (fetch_state[FS_START] ? start_head[7:0] : fetch_block[7:0]));
   assign ram_wdata[0] = r_data[127:0];
   assign ram_wdata[1] = r_data[255:128];
   assign ram_wdata[2] = r_data[127:0];
@@ -377,7 +385,7 @@ module mbr_replay
     mbr_ram_256x128 u_ram (
       .clk        (clk),
       .test_mode  (test_mode),
-      .enable     (write | fetch_issue | chain_issue),
+      .enable     (write | fetch_issue | chain_issue | start_chain),
       .write      (write),
       .address    (ram_address),
       .write_data (ram_wdata[ram]),
@@ -417,11 +425,21 @@ module mbr_replay
   logic [SLOTS-1:0]   quiet;          // walker idle or probing its head
   logic               chain_quiet;
   logic [SLOT_W-1:0]  fetch_next;     // fetch_slot + 1, kept apart for its own fanout
+  logic [SLOT_W-1:0]  fetch_after;    // fetch_slot + 2
   logic               next_arriving;
   logic               next_known;
   logic               next_start;
+  logic               next_empty;
   logic [BLOCK_W-1:0] next_head;
   logic [COUNT_W-1:0] next_count;
+  logic               after_arriving;
+  logic               after_start;
+  logic [BLOCK_W-1:0] after_head;
+  logic [COUNT_W-1:0] after_count;
+  logic               beside;         // an empty next request's token goes to the next line register
+  logic               line_beside;
+  logic               token_beside;
+  logic               bypass;         // a line goes straight to the emitter
   logic [BLOCK_W-1:0] back_block;
   logic [COUNT_W-1:0] back_rem;
   logic [SLOT_W-1:0]  back_slot;
@@ -826,12 +844,6 @@ module mbr_replay
   // FETCHER
   // Follows the lists in request order and hands lines to the emitter, from
   // the cache on a hit, or from the request's own read data on a miss.
-  logic               start_arriving;
-  logic               start_ready;
-  logic               start_empty;
-  logic [BLOCK_W-1:0] start_head;
-  logic [COUNT_W-1:0] start_count;
-  logic               fetch_more;
 
   assign start_arriving = record_q & (record_slot_q == fetch_slot);
   assign start_ready = slot_used[fetch_slot] & ~slot_fetched[fetch_slot] & (slot_recorded[fetch_slot] | start_arriving);
@@ -864,8 +876,25 @@ module mbr_replay
                     & ((slot_recorded[fetch_next] & ~slot_empty[fetch_next]) | next_arriving);
   assign next_start = slot_used[fetch_next] & ~slot_fetched[fetch_next]
                     & (next_arriving ? ~arrive_empty : slot_recorded[fetch_next] & ~slot_empty[fetch_next]);
+  assign next_empty = slot_used[fetch_next] & ~slot_fetched[fetch_next]
+                    & (next_arriving ? arrive_empty : slot_recorded[fetch_next] & slot_empty[fetch_next]);
   assign next_head = next_arriving ? pt_rdata.head : slot_head[fetch_next];
   assign next_count = next_arriving ? pt_rdata.count : slot_count[fetch_next];
+
+  // EMPTY REQUESTS BESIDE A LINE
+  // A line that ends its request and goes straight to the emitter leaves the
+  // next line register free, so the token of an empty request behind it is
+  // written there in the same cycle, and the fetcher moves on to the request
+  // after that one. A chained line that misses writes no token.
+  assign after_arriving = record_q & (record_slot_q == fetch_after);
+  assign after_start = slot_used[fetch_after] & ~slot_fetched[fetch_after]
+                     & (after_arriving ? ~arrive_empty : slot_recorded[fetch_after] & ~slot_empty[fetch_after]);
+  assign after_head = after_arriving ? pt_rdata.head : slot_head[fetch_after];
+  assign after_count = after_arriving ? pt_rdata.count : slot_count[fetch_after];
+
+  assign beside = bypass & ~fetch_more & next_empty;
+  assign line_beside = line_out & beside;
+  assign token_beside = line_beside & ~chain_miss;
 
   // A walker that wants or reads a block usually means that the chained
   // line will miss, and the cycles of RESTORE can let its first beat pass
@@ -879,6 +908,11 @@ module mbr_replay
   assign chain_quiet = fetch_more ? quiet[fetch_slot] : quiet[fetch_next];
   assign chain_issue = line_out & ~cur_valid_ctl & out_space & ~r_raw & single & chain_quiet & (fetch_more | next_known);
   assign chain_line = fetch_more ? ram_link[7:0] : next_head[7:0];
+
+  // A request whose record arrives while the emitter runs dry has its head
+  // read as it starts, as a chained line.
+  assign start_chain = fetch_state[FS_START] & start_ready & ~start_empty & ~r_raw & quiet[fetch_slot]
+                     & ~cur_valid_ctl & out_space & (~nxt_valid_ctl | nxt_token);
 
   assign waiting = (fetch_state[FS_RESULT] & ~fetch_hit) | fetch_state[FS_WAIT];
   assign capture = waiting & r_beat & (r_slot == fetch_slot) & (r_block == fetch_block);
@@ -895,6 +929,7 @@ module mbr_replay
       fetch_state <= F_START;
       fetch_slot <= '0;
       fetch_next <= SLOT_W'(1);
+      fetch_after <= SLOT_W'(2);
       got_low <= 1'b0;
       got_high <= 1'b0;
       got_err <= 1'b0;
@@ -905,10 +940,19 @@ module mbr_replay
             fetch_block <= start_head;
             {fetch_high, fetch_low} <= line_select(start_head[7:0]);
             fetch_rem <= start_count;
-            fetch_state <= F_LOOK;
+            fetch_state <= start_chain ? F_CHAIN : F_LOOK;
           end else if (start_ready & nxt_free) begin
             fetch_slot <= fetch_next;
-            fetch_next <= fetch_next + 1'b1;
+            fetch_next <= fetch_after;
+            fetch_after <= fetch_after + 1'b1;
+
+            // The request after an empty one starts at once.
+            if (next_start) begin
+              fetch_block <= next_head;
+              {fetch_high, fetch_low} <= line_select(next_head[7:0]);
+              fetch_rem <= next_count;
+              fetch_state <= F_LOOK;
+            end
           end
         end
         fetch_state[FS_LOOK]: begin
@@ -925,7 +969,8 @@ module mbr_replay
             fetch_state <= F_LOOK;
           end else begin
             fetch_slot <= fetch_next;
-            fetch_next <= fetch_next + 1'b1;
+            fetch_next <= fetch_after;
+            fetch_after <= fetch_after + 1'b1;
             fetch_state <= F_START;
           end
         end
@@ -935,6 +980,7 @@ module mbr_replay
           fetch_rem <= back_rem;
           fetch_slot <= back_slot;
           fetch_next <= back_slot + 1'b1;
+          fetch_after <= back_slot + SLOT_W'(2);
           fetch_state <= F_LOOK;
         end
         default: begin
@@ -944,19 +990,30 @@ module mbr_replay
             fetch_rem <= fetch_rem - COUNT_W'(ram_count);
             if (fetch_more) begin
               fetch_state <= chain_issue ? F_CHAIN : F_LOOK;
+            end else if (next_start) begin
+              fetch_slot <= fetch_next;
+              fetch_next <= fetch_after;
+              fetch_after <= fetch_after + 1'b1;
+              fetch_block <= next_head;
+              {fetch_high, fetch_low} <= line_select(next_head[7:0]);
+              fetch_rem <= next_count;
+              fetch_state <= chain_issue ? F_CHAIN : F_LOOK;
+            end else if (beside) begin
+              fetch_slot <= fetch_after;
+              fetch_next <= fetch_after + 1'b1;
+              fetch_after <= fetch_after + SLOT_W'(2);
+              fetch_state <= F_START;
+              if (after_start) begin
+                fetch_block <= after_head;
+                {fetch_high, fetch_low} <= line_select(after_head[7:0]);
+                fetch_rem <= after_count;
+                fetch_state <= F_LOOK;
+              end
             end else begin
               fetch_slot <= fetch_next;
-              fetch_next <= fetch_next + 1'b1;
+              fetch_next <= fetch_after;
+              fetch_after <= fetch_after + 1'b1;
               fetch_state <= F_START;
-
-              // The next request skips START when its line is read already,
-              // or after a chained line, to keep up with one-entry lines.
-              if (next_start & (chain_issue | fetch_state[FS_CHAIN])) begin
-                fetch_block <= next_head;
-                {fetch_high, fetch_low} <= line_select(next_head[7:0]);
-                fetch_rem <= next_count;
-                fetch_state <= chain_issue ? F_CHAIN : F_LOOK;
-              end
             end
 
             // A chained line advances the registers before its tag check
@@ -968,7 +1025,8 @@ module mbr_replay
             fetch_state <= F_LOOK;
           end else if (fail_now) begin
             fetch_slot <= fetch_next;
-            fetch_next <= fetch_next + 1'b1;
+            fetch_next <= fetch_after;
+            fetch_after <= fetch_after + 1'b1;
             fetch_state <= F_START;
           end else if (line_now) begin
             fetch_state <= F_DECIDE;
@@ -1000,12 +1058,10 @@ module mbr_replay
 
   // NEXT LINE
   // One line waits here while the emitter works through the current one.
-  logic               nxt_token;
   logic [COUNT_W-1:0] nxt_rem;
   logic [TILE_W-1:0]  nxt_tile;
   logic [SLOT_W-1:0]  nxt_slot;
   logic [LINE_W-1:0]  nxt_row;
-  logic               bypass;
   logic               token_now;
 
   assign nxt_take = nxt_valid_ctl & ~cur_valid_ctl & out_space;
@@ -1017,18 +1073,18 @@ module mbr_replay
     if (rst) begin
       nxt_valid <= 1'b0;
       nxt_valid_ctl <= 1'b0;
-    end else if (token_now | line_now | (result_hit & ~bypass)) begin
+    end else if (token_now | line_now | (result_hit & ~bypass) | token_beside) begin
       nxt_valid <= 1'b1;
       nxt_valid_ctl <= 1'b1;
     end else if (nxt_take) begin
       nxt_valid <= 1'b0;
       nxt_valid_ctl <= 1'b0;
     end
-    if (token_now | line_now | (result_hit & ~bypass)) begin
-      nxt_token <= token_now;
+    if (token_now | line_now | (result_hit & ~bypass) | line_beside) begin
+      nxt_token <= token_now | line_beside;
       nxt_rem <= fetch_rem;
-      nxt_tile <= slot_tile[fetch_slot];
-      nxt_slot <= fetch_slot;
+      nxt_tile <= line_beside ? slot_tile[fetch_next] : slot_tile[fetch_slot];
+      nxt_slot <= line_beside ? fetch_next : fetch_slot;
     end
     if (result_hit) begin
       nxt_row <= ram_line[LINE_W-1:0];
@@ -1262,6 +1318,9 @@ module mbr_replay
           | (line_out & ~fetch_more)
           | (fetch_state[FS_DECIDE] & ~(fetch_rem > COUNT_W'(fetch_count)))) begin
         slot_fetched[fetch_slot] <= 1'b1;
+      end
+      if (token_beside) begin
+        slot_fetched[fetch_next] <= 1'b1;
       end
       if (fetch_state[FS_RESTORE]) begin
         slot_fetched[back_slot] <= 1'b0;
