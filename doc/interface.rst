@@ -313,9 +313,9 @@ request's list, and those of the following requests, are in the cache and
 ``rp_out_ready`` is high, one output leaves every cycle.
 
 Misses. A block that is not in the cache is read from memory with one AXI4
-read of 64 bytes. Once a list has missed, its later blocks are read from
-memory whether they are cached or not. Up to 4 accepted requests have their lists read ahead of the
-output at once, one AXI4 read ID each. With a read latency of ``L`` cycles from
+read of 64 bytes. Once a list has missed, its later blocks may be read from
+memory even when they are cached. Up to 4 accepted requests have their lists
+read ahead of the output at once, one AXI4 read ID each. With a read latency of ``L`` cycles from
 the address handshake to the first data beat, and the second beat in the
 cycle after the first, a list of full entries keeps one output a cycle in
 steady state for ``L`` up to 12, after the first block, as long as each of its
