@@ -53,7 +53,8 @@ source $::env(ECO_HOOK)
 # inverse of its output. Where that inverter is the only reader, it goes and
 # the gate takes its inverting twin (AND2 and NAND2, AO21 and AOI21, and so
 # on), small drives included. A base gate takes the twin only where it is no
-# wider, so that it keeps its place.
+# wider, so that it keeps its place. The twin must drive at least as strongly
+# as the inverter, whose loads it takes over.
 proc drive_of {name} {
   if {![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7} $name -> point whole - fraction]} { return 0.0 }
   if {$point eq "p"} { return [expr {double("0.$whole")}] }
@@ -132,6 +133,7 @@ foreach name $inverters {
   set driver [$driver_pin getInst]
   set twin [inverting_twin [$driver getMaster] [dict exists $held_names [$driver getName]]]
   if {$twin eq ""} continue
+  if {[drive_of $twin] < [drive_of [[$inst getMaster] getName]]} continue
   # The twin keeps the driver's name and place. Where its pins are named
   # otherwise, the cell is built anew, since a swap keeps pins by name.
   set twin_master [[ord::get_db] findMaster $twin]
@@ -400,7 +402,9 @@ if {[worst_slack -max] < 0} {
 # A new cell placed far from a base driver that it loads adds a long wire to
 # that driver, and on late paths these drivers are small. For the worst 200
 # late ends, each such new cell moves next to the driver, and new cells are
-# sized for their new wires with the base cells untouched. Two rounds.
+# sized for their new wires with the base cells untouched. Two rounds. A new
+# cell that several late drivers load moves to the middle of them, since next
+# to one it would put a long wire on the others.
 set new_names {}
 foreach inst [$block getInsts] {
   if {![dict exists $held_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -410,6 +414,7 @@ foreach inst [$block getInsts] {
 
 proc late_driver_moves {new_names} {
   set block [ord::get_db_block]
+  set drivers {}
   set moves {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {
@@ -427,10 +432,20 @@ proc late_driver_moves {new_names} {
         if {[string match SDFH* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > 3000} {
-          dict set moves [$inst getName] [list $driver_x $driver_y]
+          dict set drivers [$inst getName] $driver_name [list $driver_x $driver_y]
         }
       }
     }
+  }
+  dict for {name places} $drivers {
+    set sum_x 0
+    set sum_y 0
+    dict for {driver_name place} $places {
+      incr sum_x [lindex $place 0]
+      incr sum_y [lindex $place 1]
+    }
+    set count [dict size $places]
+    dict set moves $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
   return $moves
 }
