@@ -72,11 +72,13 @@ module mbr_replay
   localparam logic [2:0] W_DECIDE = 3'd5;  // near the list end, count check
 
   // Fetcher states
-  localparam logic [2:0] F_START  = 3'd0;
-  localparam logic [2:0] F_LOOK   = 3'd1;
-  localparam logic [2:0] F_RESULT = 3'd2;
-  localparam logic [2:0] F_WAIT   = 3'd3;
-  localparam logic [2:0] F_DECIDE = 3'd4;
+  localparam logic [2:0] F_START   = 3'd0;
+  localparam logic [2:0] F_LOOK    = 3'd1;
+  localparam logic [2:0] F_RESULT  = 3'd2;
+  localparam logic [2:0] F_WAIT    = 3'd3;
+  localparam logic [2:0] F_DECIDE  = 3'd4;
+  localparam logic [2:0] F_CHAIN   = 3'd5;  // line read without a look-up, tag checked now
+  localparam logic [2:0] F_RESTORE = 3'd6;  // back to a chained block that missed
 
   // REQUEST SLOTS
   logic [SLOTS-1:0]   slot_used;
@@ -231,6 +233,12 @@ module mbr_replay
   logic [SLOTS-1:0]   walker_spoiled;
   logic [SLOTS-1:0]   walker_beat_err;
   logic               fetch_issue;
+  logic               chain_issue;
+  logic               start_chain;    // a request's head read as it starts
+  logic               chain_hit;
+  logic               line_out;       // a line leaves the RAMs for the emitter
+  logic [7:0]         chain_line;
+  logic [BLOCK_W-1:0] start_head;
   logic [BLOCK_W-1:0] fetch_block;
   logic [SLOT_W-1:0]  probe_slot;
   logic [2:0]         fetch_state;
@@ -257,6 +265,12 @@ module mbr_replay
   // A line that a beat writes in this cycle counts as a miss.
   assign tag_hit = tag_valid[tag_index] & (tag_block[tag_index] == tag_compare) & ~(r_beat & (r_line == tag_index));
 
+  // The tag of a chained line is checked in CHAIN by a compare of its own,
+  // and the probes keep the port meanwhile. No beat test is needed, because
+  // the line was read in a cycle without a beat and a beat in this cycle
+  // changes the tags only at its end.
+  assign chain_hit = tag_valid[fetch_block[7:0]] & (tag_block[fetch_block[7:0]] == fetch_block[BLOCK_W-1:8]);
+
   // A fill marks its line valid only if no other fill wrote the first half
   // of that line between its two beats, and neither beat failed.
   assign fill_ok = ~walker_spoiled[r_slot] & ~walker_beat_err[r_slot] & ~r_err & ~clear;
@@ -282,7 +296,19 @@ module mbr_replay
   logic [31:0]        link_word;
 
   assign link_word = {line_count, 8'b0, r_link};
-  assign ram_address = r_beat ? r_line : fetch_block[7:0];
+
+  always_comb begin
+    if (r_beat) begin
+      ram_address = r_line;
+    end else if (line_out) begin
+      ram_address = chain_line;
+    end else if (fetch_state == F_START) begin
+      ram_address = start_head[7:0];
+    end else begin
+      ram_address = fetch_block[7:0];
+    end
+  end
+
   assign ram_wdata[0] = r_data[127:0];
   assign ram_wdata[1] = r_data[255:128];
   assign ram_wdata[2] = r_data[127:0];
@@ -296,7 +322,7 @@ module mbr_replay
     mbr_ram_256x128 u_ram (
       .clk        (clk),
       .test_mode  (test_mode),
-      .enable     (write | fetch_issue),
+      .enable     (write | fetch_issue | chain_issue | start_chain),
       .write      (write),
       .address    (ram_address),
       .write_data (ram_wdata[ram]),
@@ -388,12 +414,25 @@ module mbr_replay
     probe_block_q <= walker_block[probe_slot];
   end
 
+  // Redirects of the cycle before
+  logic [SLOTS-1:0] redirect_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      redirect_q <= '0;
+    end else begin
+      redirect_q <= redirect;
+    end
+  end
+
   // A walker whose list goes on for more than one full block needs no parse
   // result to follow the link, so it asks for the next block in the cycle
   // after the second beat. That holds one block per 15 cycles at a read
-  // latency of 12.
+  // latency of 12. A walker that the fetcher has just called back takes no
+  // fast step, because on a long list it could run more than the cache's 256
+  // lines ahead and overwrite lines that the fetcher still needs.
   assign fast_ok = r_beat & r_last & ~r_err & ~walker_beat_err[r_slot] & ~slot_emitted[r_slot]
-                 & (walker_rem[r_slot][COUNT_W-1:4] != '0) & ~drain;
+                 & (walker_rem[r_slot][COUNT_W-1:4] != '0) & ~drain & ~redirect_q[r_slot];
 
   // The next walker to issue an address is chosen a cycle ahead, like the
   // probe, so the address adder starts from registers.
@@ -419,12 +458,14 @@ module mbr_replay
   // A fetcher miss that no read in flight will answer sends the request's own
   // walker back to the missing block. The fetcher takes that block straight
   // from the read data, so a conflict in the cache never stalls it for good.
+  // A read whose first beat the fetcher has taken still covers the miss.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic same;
       same = walker_block[slot] == fetch_block;
       covered[slot] = same & ((walker_state[slot] == W_WANT)
-                    | (((walker_state[slot] == W_ISSUED) | (walker_state[slot] == W_FILL)) & ~walker_first_done[slot]));
+                    | (((walker_state[slot] == W_ISSUED) | (walker_state[slot] == W_FILL))
+                       & (~walker_first_done[slot] | got_low)));
     end
   end
 
@@ -560,9 +601,13 @@ module mbr_replay
   logic               start_arriving;
   logic               start_ready;
   logic               start_empty;
-  logic [BLOCK_W-1:0] start_head;
   logic [COUNT_W-1:0] start_count;
   logic               fetch_more;
+  logic               hit_line;
+  logic               chain_take;
+  logic               chain_miss;
+  logic               nxt_token;
+  logic               bypass;          // a line goes straight to the emitter
 
   assign start_arriving = record_q & (record_slot_q == fetch_slot);
   assign start_ready = slot_used[fetch_slot] & ~slot_fetched[fetch_slot] & (slot_recorded[fetch_slot] | start_arriving);
@@ -575,6 +620,90 @@ module mbr_replay
   assign ram_link = ram_line[32*15 +: BLOCK_W];
   assign fetch_more = fetch_rem > COUNT_W'(ram_count);
 
+  assign hit_line = (fetch_state == F_RESULT) & fetch_hit;
+  assign chain_take = (fetch_state == F_CHAIN) & ~cur_valid & out_space;
+  assign chain_miss = (fetch_state == F_CHAIN) & ~cur_valid & ~chain_hit;
+  assign line_out = hit_line | chain_take;
+  assign bypass = line_out & ~cur_valid & out_space;
+
+  // NEXT REQUESTS
+  // The two requests behind the fetcher's own, for a start without a cycle
+  // in START. A record that arrives in this cycle is used at once.
+  logic [SLOT_W-1:0]  next_slot;
+  logic               next_arriving;
+  logic               next_known;
+  logic               next_start;
+  logic               next_empty;
+  logic [BLOCK_W-1:0] next_head;
+  logic [COUNT_W-1:0] next_count;
+  logic [SLOT_W-1:0]  after_slot;
+  logic               after_arriving;
+  logic               after_start;
+  logic [BLOCK_W-1:0] after_head;
+  logic [COUNT_W-1:0] after_count;
+
+  assign next_slot = fetch_slot + SLOT_W'(1);
+  assign next_arriving = record_q & (record_slot_q == next_slot);
+  assign next_known = slot_used[next_slot] & ~slot_fetched[next_slot]
+                    & ((slot_recorded[next_slot] & ~slot_empty[next_slot]) | next_arriving);
+  assign next_start = slot_used[next_slot] & ~slot_fetched[next_slot]
+                    & (next_arriving ? ~arrive_empty : slot_recorded[next_slot] & ~slot_empty[next_slot]);
+  assign next_empty = slot_used[next_slot] & ~slot_fetched[next_slot]
+                    & (next_arriving ? arrive_empty : slot_recorded[next_slot] & slot_empty[next_slot]);
+  assign next_head = next_arriving ? pt_rdata.head : slot_head[next_slot];
+  assign next_count = next_arriving ? pt_rdata.count : slot_count[next_slot];
+
+  assign after_slot = fetch_slot + SLOT_W'(2);
+  assign after_arriving = record_q & (record_slot_q == after_slot);
+  assign after_start = slot_used[after_slot] & ~slot_fetched[after_slot]
+                     & (after_arriving ? ~arrive_empty : slot_recorded[after_slot] & ~slot_empty[after_slot]);
+  assign after_head = after_arriving ? pt_rdata.head : slot_head[after_slot];
+  assign after_count = after_arriving ? pt_rdata.count : slot_count[after_slot];
+
+  // CHAINED READS
+  // A one-entry line that goes straight to the emitter leaves it free in the
+  // next cycle, and the following line is read at once, at the link or at the
+  // next request's head. CHAIN checks its tag and drops it on a miss, and
+  // RESTORE then takes the fetcher back to that block through LOOK.
+  // A walker that wants or reads a block shows that the chained line would
+  // most likely miss, and RESTORE could let its first beat pass before the
+  // fetcher waits for it. Such a line goes through LOOK instead.
+  logic               single;
+  logic [SLOTS-1:0]   quiet;           // walker idle or probing its head
+  logic               chain_quiet;
+  logic [BLOCK_W-1:0] back_block;
+  logic [COUNT_W-1:0] back_rem;
+  logic [SLOT_W-1:0]  back_slot;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      quiet[slot] = (walker_state[slot] == W_IDLE) | (walker_state[slot] == W_PROBE);
+    end
+  end
+
+  assign single = ram_count == 4'd1;
+  assign chain_quiet = fetch_more ? quiet[fetch_slot] : quiet[next_slot];
+  assign chain_issue = line_out & ~cur_valid & out_space & ~r_raw & single & chain_quiet & (fetch_more | next_known);
+  assign chain_line = fetch_more ? ram_link[7:0] : next_head[7:0];
+
+  // A request whose record arrives while the emitter runs dry has its head
+  // read in START, as a chained line.
+  assign start_chain = (fetch_state == F_START) & start_ready & ~start_empty & ~r_raw & quiet[fetch_slot]
+                     & ~cur_valid & out_space & (~nxt_valid | nxt_token);
+
+  // EMPTY REQUESTS BESIDE A LINE
+  // A line that ends its request and goes straight to the emitter leaves the
+  // next line register free, so an empty request behind it has its token
+  // written there in the same cycle. A chained line that misses writes none.
+  logic               beside;
+  logic               line_beside;
+  logic               token_beside;
+
+  assign beside = bypass & ~fetch_more & next_empty;
+  assign line_beside = line_out & beside;
+  assign token_beside = line_beside & ~chain_miss;
+
+  // MISSES
   assign waiting = ((fetch_state == F_RESULT) & ~fetch_hit) | (fetch_state == F_WAIT);
   assign capture = waiting & r_beat & (r_slot == fetch_slot) & (walker_block[r_slot] == fetch_block);
   assign capture_low = capture & ~r_last;
@@ -585,6 +714,7 @@ module mbr_replay
   assign line_now = complete_now & ~fail_now;
   assign need = waiting & ~complete_now & ~err_match & ~covered[fetch_slot];
 
+  // FETCHER STATE
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_state <= F_START;
@@ -598,9 +728,14 @@ module mbr_replay
           if (start_ready & ~start_empty) begin
             fetch_block <= start_head;
             fetch_rem <= start_count;
-            fetch_state <= F_LOOK;
+            fetch_state <= start_chain ? F_CHAIN : F_LOOK;
           end else if (start_ready & nxt_free) begin
-            fetch_slot <= fetch_slot + 1'b1;
+            fetch_slot <= next_slot;
+            if (next_start) begin
+              fetch_block <= next_head;
+              fetch_rem <= next_count;
+              fetch_state <= F_LOOK;
+            end
           end
         end
         F_LOOK: begin
@@ -615,22 +750,50 @@ module mbr_replay
           if (fetch_rem > COUNT_W'(fetch_count)) begin
             fetch_state <= F_LOOK;
           end else begin
-            fetch_slot <= fetch_slot + 1'b1;
+            fetch_slot <= next_slot;
             fetch_state <= F_START;
           end
         end
+        F_RESTORE: begin
+          fetch_block <= back_block;
+          fetch_rem <= back_rem;
+          fetch_slot <= back_slot;
+          fetch_state <= F_LOOK;
+        end
         default: begin
-          if ((fetch_state == F_RESULT) & fetch_hit) begin
+          if (line_out) begin
             fetch_block <= ram_link;
             fetch_rem <= fetch_rem - COUNT_W'(ram_count);
             if (fetch_more) begin
-              fetch_state <= F_LOOK;
+              fetch_state <= chain_issue ? F_CHAIN : F_LOOK;
+            end else if (next_start) begin
+              fetch_slot <= next_slot;
+              fetch_block <= next_head;
+              fetch_rem <= next_count;
+              fetch_state <= chain_issue ? F_CHAIN : F_LOOK;
+            end else if (beside) begin
+              fetch_slot <= after_slot;
+              if (after_start) begin
+                fetch_block <= after_head;
+                fetch_rem <= after_count;
+                fetch_state <= F_LOOK;
+              end else begin
+                fetch_state <= F_START;
+              end
             end else begin
-              fetch_slot <= fetch_slot + 1'b1;
+              fetch_slot <= next_slot;
               fetch_state <= F_START;
             end
+
+            // A chained line moves the fetcher on before its tag check ends,
+            // and a miss only sends it to RESTORE.
+            if (chain_miss) begin
+              fetch_state <= F_RESTORE;
+            end
+          end else if (fetch_state == F_CHAIN) begin
+            fetch_state <= F_LOOK;
           end else if (fail_now) begin
-            fetch_slot <= fetch_slot + 1'b1;
+            fetch_slot <= next_slot;
             fetch_state <= F_START;
           end else if (line_now) begin
             fetch_state <= F_DECIDE;
@@ -653,38 +816,38 @@ module mbr_replay
       fetch_link <= r_link;
       fetch_count <= line_count;
     end
+    if (fetch_state == F_CHAIN) begin
+      back_block <= fetch_block;
+      back_rem <= fetch_rem;
+      back_slot <= fetch_slot;
+    end
   end
 
   // NEXT LINE
   // One line waits here while the emitter works through the current one.
-  logic               nxt_token;
   logic [COUNT_W-1:0] nxt_rem;
   logic [TILE_W-1:0]  nxt_tile;
   logic [SLOT_W-1:0]  nxt_slot;
   logic [LINE_W-1:0]  nxt_row;
-  logic               bypass;
-  logic               hit_line;
   logic               token_now;
 
   assign nxt_take = nxt_valid & ~cur_valid & out_space;
   assign nxt_free = ~nxt_valid | nxt_take;
-  assign hit_line = (fetch_state == F_RESULT) & fetch_hit;
-  assign bypass = hit_line & ~cur_valid & out_space;
   assign token_now = ((fetch_state == F_START) & start_ready & start_empty & nxt_free) | fail_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       nxt_valid <= 1'b0;
-    end else if (token_now | line_now | (hit_line & ~bypass)) begin
+    end else if (token_now | line_now | (hit_line & ~bypass) | token_beside) begin
       nxt_valid <= 1'b1;
     end else if (nxt_take) begin
       nxt_valid <= 1'b0;
     end
-    if (token_now | line_now | (hit_line & ~bypass)) begin
-      nxt_token <= token_now;
+    if (token_now | line_now | (hit_line & ~bypass) | line_beside) begin
+      nxt_token <= token_now | line_beside;
       nxt_rem <= fetch_rem;
-      nxt_tile <= slot_tile[fetch_slot];
-      nxt_slot <= fetch_slot;
+      nxt_tile <= line_beside ? slot_tile[next_slot] : slot_tile[fetch_slot];
+      nxt_slot <= line_beside ? next_slot : fetch_slot;
     end
     if (hit_line) begin
       nxt_row <= ram_line[LINE_W-1:0];
@@ -741,14 +904,14 @@ module mbr_replay
       row_tile = slot_tile[fetch_slot];
       row_slot = fetch_slot;
       row_token = 1'b0;
-      row_valid = hit_line;
+      row_valid = line_out;
     end
   end
 
   assign kind = row[31:30];
   assign next_kind = kind[1] ? row[127:126] : row[63:62];
   assign shifted = kind[1] ? {64'b0, row[LINE_W-1:96]} : row[LINE_W-1:32];
-  assign go = out_space & row_valid;
+  assign go = out_space & row_valid & ~chain_miss;
   assign pad = ~row_token & (kind == KIND_PAD);
   assign push = go & ~pad;
   assign last = row_token | (row_rem == COUNT_W'(1));
@@ -818,15 +981,19 @@ module mbr_replay
 
   // REQUEST SLOT STATE
   // A slot is free again once its last output is queued and its walker owes
-  // no read data, so a late beat can never reach the next request.
+  // no read data, so a late beat can never reach the next request. A walker
+  // that still probes a cached head owes none, and its slot retires with the
+  // last output too. The emitted flag then stays set until the slot is taken
+  // again, which keeps that walker out of the probe and address choices.
   logic [SLOTS-1:0] retire;
   logic [SLOTS-1:0] finish;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       finish[slot] = push & last & (row_slot == SLOT_W'(slot));
-      retire[slot] = (slot_emitted[slot] & (walker_state[slot] != W_ISSUED) & (walker_state[slot] != W_FILL))
-                   | (finish[slot] & (walker_state[slot] == W_IDLE));
+      retire[slot] = (slot_used[slot] & slot_emitted[slot] & (walker_state[slot] != W_ISSUED)
+                      & (walker_state[slot] != W_FILL))
+                   | (finish[slot] & ((walker_state[slot] == W_IDLE) | (walker_state[slot] == W_PROBE)));
     end
   end
 
@@ -878,9 +1045,15 @@ module mbr_replay
         slot_recorded[record_slot_q] <= 1'b1;
       end
       if (((fetch_state == F_START) & start_ready & start_empty & nxt_free) | fail_now
-          | ((fetch_state == F_RESULT) & fetch_hit & ~fetch_more)
+          | (line_out & ~fetch_more)
           | ((fetch_state == F_DECIDE) & ~(fetch_rem > COUNT_W'(fetch_count)))) begin
         slot_fetched[fetch_slot] <= 1'b1;
+      end
+      if (token_beside) begin
+        slot_fetched[next_slot] <= 1'b1;
+      end
+      if (fetch_state == F_RESTORE) begin
+        slot_fetched[back_slot] <= 1'b0;
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (finish[slot]) begin
@@ -888,7 +1061,6 @@ module mbr_replay
         end
         if (retire[slot]) begin
           slot_used[slot] <= 1'b0;
-          slot_emitted[slot] <= 1'b0;
         end
       end
     end
