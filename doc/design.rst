@@ -207,7 +207,10 @@ pointer cache, adds the entry to the block fill, detects the overflow and takes
 a block from the shared allocator, because the next meshlet may hit the same
 tile. The first complete RTL did all of it in the append stage, after the
 queue's output register, and is kept as the reference (git tag
-``rtl-reference``, commit ``412bc6ca9339``). At placement its worst path ran
+``rtl-reference``, commit ``412bc6ca9339``). The same RTL with the replay
+fetcher of the implemented RTL is tagged ``rtl-reference-2`` (commit
+``75e88ef09231``), and the sustained workload's port trace is matched
+against it (``tests/trace_match.py``). At placement its worst path ran
 from one lane's output register through the tag compare, the fit decision,
 the allocator's rank of the requesting lanes and the next lane's grant into
 its write-back count, 341 ps over the period.

@@ -7,9 +7,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TAG = "rtl-reference"
+TAG = "rtl-reference-2"
 # The tag's commit, recorded here too, since a clone need not carry tags.
-REFERENCE = "412bc6ca93398106bf7fc787067a58daab066d34"
+REFERENCE = "75e88ef0923118475025f3c9bc1c1ec931abd835"
 PLUSARGS = ["+test=workload", "+trace", "+period_ns=0.9009"]
 THREADS = "4"
 
