@@ -107,7 +107,9 @@ ECO steps
 #. An inverter that the update added as the only reader of its driver's
    output goes, and the driver takes its inverting twin (AND2 and NAND2,
    AO21 and AOI21, and so on), small drives included. A base driver takes
-   a twin only where it is no wider, so that it keeps its place. A twin
+   a twin only where it is no wider, so that it keeps its place, and no
+   driver takes a twin that drives less strongly than the inverter, whose
+   loads it takes over. A twin
    whose input pins are named otherwise (``AO331`` has ``C`` where
    ``AOI331`` has ``C1``) is built anew under the driver's name and place,
    since a swap keeps pins by name. A base cell that the update built anew
@@ -130,8 +132,9 @@ ECO steps
    extracted wires get threshold swaps alone (margin 3 ps), which leave the
    wires as routed.
 #. For the 200 worst late ends, each new cell that loads a base driver on
-   the path from more than 3 um moves next to that driver, and the new
-   cells are sized for their new wires with the base cells held. The
+   the path from more than 3 um moves next to that driver, or to the middle
+   of all such drivers where it loads several, and the new cells are sized
+   for their new wires with the base cells held. The
    changed nets are routed and extracted again, in two rounds at most.
 #. A base cell on a late path may then take a larger size only where its
    row has room up to the next base cell or macro, and new cells there give
@@ -944,13 +947,40 @@ where their rows have room (run 016).
      - **291 (291 added, 0 moved)**
      - **+4.3, +5.3**
 
+Eleventh attempt, on the base of run 017
+----------------------------------------
+
+The base of run 017 carries the mended replay fetcher. On it the steps of
+the tenth attempt left two drivers far too weak for their loads: an
+absorbed inverter's 20 loads went to an ``AOI332xp33``, and the second round
+of moves took a new ``AO332x2`` 72 um from one of its small base drivers
+toward another. Two rules were added: no twin drives less strongly than the
+inverter that it replaces, and a new cell that several late drivers load
+moves to their middle (run 017).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Added or moved
+     - Setup, hold (ps)
+   * - tenth attempt
+     - 271 (256 added, 15 moved)
+     - -379.4, +3.5
+   * - twins at least as strong as the inverter
+     - 262 (261 added, 1 moved)
+     - -327.1, +3.5
+   * - and new cells at the middle of their late drivers
+     - **262 (261 added, 1 moved)**
+     - **+3.0, +3.3**
+
 Open points
 -----------
 
-* The limit of 300 is met with 9 instances in hand on the base of run 015.
+* The limit of 300 is met with 38 instances in hand on the base of run 017.
   The update's count moves with the base netlist (273 added on the
-  recovered base, 298 on the base of run 015), so a new base needs a new
-  count.
+  recovered base, 298 on the base of run 015, 261 on the base of run 017),
+  so a new base needs a new count.
 * For 7 of the 16 counter bits the read path takes two cells (an inverter
   for ``Q``, since no scan flop has a ``Q`` output, and the AO21 into the
   read data). The other 9 bits read ``QN`` through one OAI21.

@@ -83,23 +83,23 @@ pins of the flops and macros, without the top's driver:
      - Revision B, SS
      - Revision B, FF
    * - ``clk`` insertion, min / mean / max (ps)
-     - 245.1 / 262.6 / 281.9
-     - 157.7 / 175.4 / 191.5
-     - 245.3 / 262.8 / 282.0
-     - 157.8 / 175.4 / 191.5
+     - 245.7 / 261.1 / 277.8
+     - 151.4 / 167.4 / 185.3
+     - 246.0 / 261.3 / 278.1
+     - 151.5 / 167.5 / 185.5
    * - ``clk`` skew (ps)
-     - 36.8
-     - 33.7
-     - 36.7
-     - 33.7
+     - 32.1
+     - 33.9
+     - 32.1
+     - 34.0
    * - ``cfg_clk`` insertion, mean (ps)
-     - 285.8
-     - 177.3
-     - 285.8
-     - 177.3
+     - 273.7
+     - 167.3
+     - 273.7
+     - 167.3
 
 The figures are those of the clock report (``make clock-report``, run by
-``make own-checks``) on the views of run 015, built at commit ``9fae4e9``.
+``make own-checks``) on the views of run 017, built at commit ``d83047b``.
 The plan allows 380 ps of insertion at SS, so that the block balances with
 the shader cores. The 20 flops that revision B adds hang below existing leaf
 buffers of the tree, so revision B's insertion is the base's within 0.2 ps.
@@ -147,13 +147,13 @@ below it at FF:
   separate clock paths of 100 ps each at SS.
 * The sums, 20.7 ps at SS and 13.8 ps at FF, are rounded up.
 
-In the layout of run 015 the ``cfg_clk`` mean insertion is 23.1 ps above the
-``clk`` mean at SS and 1.9 ps above it at FF, because the ``cfg_clk`` tree of
-101 sinks came out longer. A top that balanced each pin to its own mean
-would now drive ``cfg_clk`` 23.1 ps ahead at SS, outside the bound. The top
-therefore balances the ``cfg_clk`` pin to the ``clk`` pin within the bound,
-not to its own mean insertion. The block's own ``cfg_clk`` sinks then arrive
-up to 23 ps after the ``clk`` sinks, which the sign-off timing of the block
+In the layout of run 017 the ``cfg_clk`` mean insertion is 12.6 ps above the
+``clk`` mean at SS and 0.1 ps below it at FF, because the ``cfg_clk`` tree of
+101 sinks is built apart from the ``clk`` tree and its length moves from one
+layout to the next (23.1 ps above at SS in run 015). The top therefore
+balances the ``cfg_clk`` pin to the ``clk`` pin within the bound, not to its
+own mean insertion. The block's own ``cfg_clk`` sinks then arrive up to
+about 13 ps after the ``clk`` sinks, which the sign-off timing of the block
 already includes. The bound in the constraints stays as derived.
 
 The constraints set the bound as an uncertainty from each clock to the
@@ -203,7 +203,7 @@ The port budgets of the constraints (meshlet 315 ps, replay 405 ps, AXI4
 mode. ``make handoff-check`` reads each revision's slow and fast timing model
 and compares its setup, hold and clock-to-output arcs with the same budgets,
 counted from the clock arrival file. The smallest margins that it reports
-on the views of run 015 (commit ``9fae4e9``):
+on the views of run 017 (commit ``d83047b``):
 
 .. list-table:: Smallest margin of each port group in ps, base / revision B
    :header-rows: 1
@@ -214,38 +214,42 @@ on the views of run 015 (commit ``9fae4e9``):
      - Output late, SS
      - Output early, FF
    * - Meshlet stream (``clk``)
-     - +200.4 / +202.2
-     - +25.1 / +23.7
-     - +131.5 / +133.3
-     - +71.7 / +70.3
+     - +237.5 / +237.0
+     - +25.4 / +25.3
+     - +90.4 / +90.0
+     - +92.6 / +92.5
    * - Replay (``clk``)
-     - +96.0 / +97.7
-     - +24.3 / +23.5
-     - +57.3 / +59.0
-     - +47.6 / +46.2
+     - +52.8 / +52.3
+     - +26.0 / +25.9
+     - +30.8 / +30.0
+     - +51.6 / +51.6
    * - AXI4 master (``clk``)
-     - +32.5 / +34.3
-     - +19.9 / +18.5
-     - +64.2 / +65.8
-     - +39.4 / +38.0
+     - +31.5 / +31.0
+     - +23.5 / +23.3
+     - +66.0 / +65.5
+     - +44.8 / +44.7
    * - AXI4-Lite slave (``cfg_clk``)
-     - +609.5 / +609.2
-     - +12.9 / +13.0
-     - +531.6 / +531.3
-     - +50.0 / +50.0
+     - +633.7 / +634.3
+     - +15.4 / +15.5
+     - +529.8 / +530.3
+     - +49.4 / +49.5
    * - Scan chains 1 to 15 (``clk``)
-     - +66.5 / +68.2
-     - +26.2 / +24.8
-     - +105.9 / +107.7
-     - +31.8 / +30.3
+     - +143.6 / +143.0
+     - +26.4 / +26.3
+     - +110.3 / +109.9
+     - +50.1 / +50.0
 
 Output arcs are read at the constraints' load of 5 fF on top of the port's
 own pin capacitance, as a top's timer adds them. The models carry the clock
-tree's latency as well. At SS the ``clk`` pin's latency runs from 219.4 to
-270.9 ps in the base and from 219.5 to 271.0 ps in revision B, and at FF from
-148.6 to 187.8 ps in the base and from 148.7 to 187.9 ps in revision B. The
-pin capacitance of ``clk`` is 2.685 fF at SS and 3.180 fF at FF in both
-revisions. On the release 1.0 models, flat timing with the sign-off
+tree's latency as well. At SS the ``clk`` pin's latency runs from 217.0 to
+261.9 ps in the base and from 217.2 to 262.2 ps in revision B, and at FF from
+140.4 to 179.8 ps in the base and from 140.6 to 180.0 ps in revision B. The
+pin capacitance of ``clk`` is 3.708 fF at SS and 4.204 fF at FF in both
+revisions. One arc lies outside the check's tolerance of 2 ps: the slow
+models' hold arc of ``m_axi_arready`` gives 145.9 ps where the timer gives
+142.9 ps (146.1 and 143.1 ps in revision B), so the models ask the top for
+3 ps more hold at that pin than the block needs, and ``make handoff-check``
+fails on it (run 017). On the release 1.0 models, flat timing with the sign-off
 constraints read inputs 5 to 11 ps worse than the models, because the
 constraints' input driving cell is not in them, and outputs 9 to 20 ps
 better, because clock-path pessimism is not removed in them. That comparison
@@ -267,24 +271,24 @@ Power and IR drop
 -----------------
 
 The power at the sustained workload (bench run ``workload``, typical corner)
-is 191.9 mW in the base (sign-off run ``base-015``) and 191.9 mW in
-revision B (``revb-016``). The 24 SRAM macros take 164.0 mW of it in two
+is 192.1 mW in the base (sign-off run ``base-017``) and 192.2 mW in
+revision B (``revb-017``). The 24 SRAM macros take 164.0 mW of it in two
 parts. Their Liberty models give 122.8 mW at the workload's activity, as the
 sign-off power run's list of instances shows, and the specification's macro
 powers add 41.2 mW on top (1.2 mW for each of the 16 register files, 2.0 mW
 for each of the four 256 x 64 memories and 3.5 mW for each of the four
 256 x 128 memories). Both parts are estimates, because the models are the
-kit's example SRAM views. The standard cells take 27.9 mW in the base: the
-clock network 12.2 mW, the registers 11.7 mW and other logic 4.0 mW. Glitch
+kit's example SRAM views. The standard cells take 28.2 mW in the base: the
+clock network 12.4 mW, the registers 11.8 mW and other logic 3.9 mW. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays.
 
 The static IR drop of the block, with the supply fed over its own M9 straps,
-is 1.38% on VDD (9.7 mV of 0.7 V) and 1.10% on VSS (7.7 mV) in the base
-(sign-off run ``base-015``). The drops of the levels add, so of the chip's
-budget of 2% a rail the block uses 69% on VDD and 55% on VSS. The top's grid
-must deliver the supply to the block's M9 straps within the remaining 0.62%
-on VDD (4.3 mV) and 0.90% on VSS (6.3 mV), measured at the block's straps
+is 1.56% on VDD (10.9 mV of 0.7 V) and 1.23% on VSS (8.6 mV) in the base
+(sign-off run ``base-017``). The drops of the levels add, so of the chip's
+budget of 2% a rail the block uses 78% on VDD and 62% on VSS. The top's grid
+must deliver the supply to the block's M9 straps within the remaining 0.44%
+on VDD (3.1 mV) and 0.77% on VSS (5.4 mV), measured at the block's straps
 under this power.
 
 Pins and floorplan
