@@ -265,4 +265,6 @@ Not checked
   to the pointer table, keeps ``rp_out_ready`` high and starts each timed
   pass from idle.
 * The comparison of flat timing with the timing models was not made again.
-* No release call was made on this state.
+* No release call was made on this state. A run of ``.ci/run`` from a fresh
+  clone of commit ``3a934df`` with an empty ``HOME`` and an empty stage cache
+  passed in 26.0 minutes; no other rebuild from a clean checkout was made.
