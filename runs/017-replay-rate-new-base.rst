@@ -71,8 +71,8 @@ Mend
   request slots, the record of the fifth request arrives a cycle after the
   fetcher could first use it.
 
-The first output on a hit now leaves 3 cycles after the accepting edge (4
-before), within the specification's 5. The rate on misses is unchanged
+The first output on a hit is now taken at the fourth edge after the
+accepting edge (the fifth before), within the specification's 5 edges. The rate on misses is unchanged
 (70.8% on masked-only lists, 99.6% on full lists).
 
 Reference RTL
