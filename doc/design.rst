@@ -160,7 +160,12 @@ list longer than the cache's 256 lines. When a line of one entry goes
 straight from the cache to the emitter, the fetcher reads the next line in the
 same cycle (a chained read), at the line's link or at the next request's head,
 and checks its tag from registers in the cycle after. A chained line that
-misses is dropped, and the fetcher returns to it through its tag lookup.
+misses is dropped, and the fetcher returns to it through its tag lookup. A
+chained line that the emitter cannot take in that cycle, because an output is
+held or the emitter is busy, waits in the next-line register, which is always
+free then. A request whose record arrives after the fetcher reached it has
+its head read in the same way, whenever the next-line register is free by the
+next cycle.
 Chained reads are made only while the request's walker is idle or probing its
 head, so that a walker that reads memory is not overtaken. The fetcher goes
 from the end of a list, or from the output of an empty request, straight to
@@ -169,7 +174,9 @@ known and not empty. When a line that ends its list goes straight to the
 emitter and the next request is empty, that request's output goes into the
 next-line register in the same cycle, and the fetcher moves on to the request
 after it. The fetcher thus keeps the emitter busy on lines of two entries and
-on empty requests as well as on one-entry lines. ``req_ready`` is ``enable``, not ``drain``, and queue space, from
+on empty requests as well as on one-entry lines, and a cycle with
+``out_ready`` low costs no later output cycle.
+``req_ready`` is ``enable``, not ``drain``, and queue space, from
 flops only. ``busy`` is high from the cycle after a request handshake until its
 last output has been accepted and every read that it issued has returned. A
 read ID is used again only after its R data is back. ``outstanding`` is high while an AR handshake is

@@ -419,8 +419,8 @@ module mbr_replay
   logic [3:0]         ram_count;
   logic [BLOCK_W-1:0] ram_link;
   logic               result_hit;
-  logic               chain_take;     // the emitter can take a chained line
-  logic               chain_miss;
+  logic               chain_miss;     // the chained line is not in the cache
+  logic               emit_miss;      // and the emitter would take it now
   logic               single;         // the line holds one entry
   logic [SLOTS-1:0]   quiet;          // walker idle or probing its head
   logic               chain_quiet;
@@ -863,10 +863,13 @@ module mbr_replay
   // next cycle from the registered address, and the line is dropped on a
   // miss. The tag look-up takes most of a cycle, so it is never addressed
   // from the read data, and its result decides only a few flops.
+  // A chained line that the emitter cannot take at once waits in the next
+  // line register, which is always free in CHAIN, so a held output costs the
+  // fetcher no more than the cycle in which it is held.
   assign result_hit = fetch_state[FS_RESULT] & fetch_hit;
-  assign chain_take = fetch_state[FS_CHAIN] & ~cur_valid_ctl & out_space;
-  assign line_out = result_hit | chain_take;
-  assign chain_miss = fetch_state[FS_CHAIN] & ~cur_valid_ctl & ~fetch_tag_hit;
+  assign line_out = result_hit | fetch_state[FS_CHAIN];
+  assign chain_miss = fetch_state[FS_CHAIN] & ~fetch_tag_hit;
+  assign emit_miss = chain_miss & ~cur_valid_ctl;
   assign single = ram_count == 4'd1;
 
   // A record that arrives in this cycle is read before its count is known,
@@ -909,10 +912,9 @@ module mbr_replay
   assign chain_issue = line_out & ~cur_valid_ctl & out_space & ~r_raw & single & chain_quiet & (fetch_more | next_known);
   assign chain_line = fetch_more ? ram_link[7:0] : next_head[7:0];
 
-  // A request whose record arrives while the emitter runs dry has its head
-  // read as it starts, as a chained line.
-  assign start_chain = fetch_state[FS_START] & start_ready & ~start_empty & ~r_raw & quiet[fetch_slot]
-                     & ~cur_valid_ctl & out_space & (~nxt_valid_ctl | nxt_token);
+  // A request whose record arrives late has its head read as it starts, as a
+  // chained line, whenever the next line register is free by the next cycle.
+  assign start_chain = fetch_state[FS_START] & start_ready & ~start_empty & ~r_raw & quiet[fetch_slot] & nxt_free;
 
   assign waiting = (fetch_state[FS_RESULT] & ~fetch_hit) | fetch_state[FS_WAIT];
   assign capture = waiting & r_beat & (r_slot == fetch_slot) & (r_block == fetch_block);
@@ -1021,8 +1023,6 @@ module mbr_replay
             if (chain_miss) begin
               fetch_state <= F_RESTORE;
             end
-          end else if (fetch_state[FS_CHAIN]) begin
-            fetch_state <= F_LOOK;
           end else if (fail_now) begin
             fetch_slot <= fetch_next;
             fetch_next <= fetch_after;
@@ -1073,20 +1073,20 @@ module mbr_replay
     if (rst) begin
       nxt_valid <= 1'b0;
       nxt_valid_ctl <= 1'b0;
-    end else if (token_now | line_now | (result_hit & ~bypass) | token_beside) begin
+    end else if (token_now | line_now | (line_out & ~bypass & ~chain_miss) | token_beside) begin
       nxt_valid <= 1'b1;
       nxt_valid_ctl <= 1'b1;
     end else if (nxt_take) begin
       nxt_valid <= 1'b0;
       nxt_valid_ctl <= 1'b0;
     end
-    if (token_now | line_now | (result_hit & ~bypass) | line_beside) begin
+    if (token_now | line_now | (line_out & ~bypass) | line_beside) begin
       nxt_token <= token_now | line_beside;
       nxt_rem <= fetch_rem;
       nxt_tile <= line_beside ? slot_tile[fetch_next] : slot_tile[fetch_slot];
       nxt_slot <= line_beside ? fetch_next : fetch_slot;
     end
-    if (result_hit) begin
+    if (line_out) begin
       nxt_row <= ram_line[LINE_W-1:0];
     end else if (capture_low) begin
       nxt_row[DATA_W-1:0] <= r_data;
@@ -1175,8 +1175,8 @@ module mbr_replay
   assign go_unchecked = out_space & row_valid;
   assign pad = ~row_token & (kind == KIND_PAD);
   assign push_unchecked = go_unchecked & ~pad;
-  assign go = go_unchecked & ~chain_miss;
-  assign push = push_unchecked & ~chain_miss;
+  assign go = go_unchecked & ~emit_miss;
+  assign push = push_unchecked & ~emit_miss;
   assign last = row_token | (row_rem == COUNT_W'(1));
 
   assign push_tile = row_tile;
