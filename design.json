@@ -31,7 +31,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=full", "+test=latency,latency_interleave", "+test=evictions", "+test=exhaustion", "+test=errors", "+test=backpressure", "+test=frame_hold", "+test=core_reset", "+test=cfg_reset", "+test=power_on", "+test=flush_pending,frame_wait,pool_base,replay_short,replay_high_blocks,replay_lines"]
+    "plusargs": ["+test=workload", "+test=full", "+test=latency,latency_interleave", "+test=evictions", "+test=exhaustion", "+test=errors", "+test=backpressure", "+test=frame_hold", "+test=core_reset", "+test=cfg_reset", "+test=power_on", "+test=flush_pending,frame_wait,pool_base,replay_short,replay_high_blocks,replay_lines,replay_stall"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mbr_model.py",
