@@ -604,8 +604,8 @@ module mbr_replay
   logic [COUNT_W-1:0] start_count;
   logic               fetch_more;
   logic               hit_line;
-  logic               chain_take;
-  logic               chain_miss;
+  logic               chain_miss;      // the chained line is not in the cache
+  logic               emit_miss;       // and the emitter would take it now
   logic               nxt_token;
   logic               bypass;          // a line goes straight to the emitter
 
@@ -621,9 +621,9 @@ module mbr_replay
   assign fetch_more = fetch_rem > COUNT_W'(ram_count);
 
   assign hit_line = (fetch_state == F_RESULT) & fetch_hit;
-  assign chain_take = (fetch_state == F_CHAIN) & ~cur_valid & out_space;
-  assign chain_miss = (fetch_state == F_CHAIN) & ~cur_valid & ~chain_hit;
-  assign line_out = hit_line | chain_take;
+  assign chain_miss = (fetch_state == F_CHAIN) & ~chain_hit;
+  assign emit_miss = chain_miss & ~cur_valid;
+  assign line_out = hit_line | (fetch_state == F_CHAIN);
   assign bypass = line_out & ~cur_valid & out_space;
 
   // NEXT REQUESTS
@@ -664,7 +664,9 @@ module mbr_replay
   // A one-entry line that goes straight to the emitter leaves it free in the
   // next cycle, and the following line is read at once, at the link or at the
   // next request's head. CHAIN checks its tag and drops it on a miss, and
-  // RESTORE then takes the fetcher back to that block through LOOK.
+  // RESTORE then takes the fetcher back to that block through LOOK. A
+  // chained line that the emitter cannot take at once waits in the next line
+  // register, which is always free in CHAIN.
   // A walker that wants or reads a block shows that the chained line would
   // most likely miss, and RESTORE could let its first beat pass before the
   // fetcher waits for it. Such a line goes through LOOK instead.
@@ -686,10 +688,9 @@ module mbr_replay
   assign chain_issue = line_out & ~cur_valid & out_space & ~r_raw & single & chain_quiet & (fetch_more | next_known);
   assign chain_line = fetch_more ? ram_link[7:0] : next_head[7:0];
 
-  // A request whose record arrives while the emitter runs dry has its head
-  // read in START, as a chained line.
-  assign start_chain = (fetch_state == F_START) & start_ready & ~start_empty & ~r_raw & quiet[fetch_slot]
-                     & ~cur_valid & out_space & (~nxt_valid | nxt_token);
+  // A request whose record arrives late has its head read in START, as a
+  // chained line, whenever the next line register is free by the next cycle.
+  assign start_chain = (fetch_state == F_START) & start_ready & ~start_empty & ~r_raw & quiet[fetch_slot] & nxt_free;
 
   // EMPTY REQUESTS BESIDE A LINE
   // A line that ends its request and goes straight to the emitter leaves the
@@ -790,8 +791,6 @@ module mbr_replay
             if (chain_miss) begin
               fetch_state <= F_RESTORE;
             end
-          end else if (fetch_state == F_CHAIN) begin
-            fetch_state <= F_LOOK;
           end else if (fail_now) begin
             fetch_slot <= next_slot;
             fetch_state <= F_START;
@@ -838,18 +837,18 @@ module mbr_replay
   always_ff @(posedge clk) begin
     if (rst) begin
       nxt_valid <= 1'b0;
-    end else if (token_now | line_now | (hit_line & ~bypass) | token_beside) begin
+    end else if (token_now | line_now | (line_out & ~bypass & ~chain_miss) | token_beside) begin
       nxt_valid <= 1'b1;
     end else if (nxt_take) begin
       nxt_valid <= 1'b0;
     end
-    if (token_now | line_now | (hit_line & ~bypass) | line_beside) begin
+    if (token_now | line_now | (line_out & ~bypass) | line_beside) begin
       nxt_token <= token_now | line_beside;
       nxt_rem <= fetch_rem;
       nxt_tile <= line_beside ? slot_tile[next_slot] : slot_tile[fetch_slot];
       nxt_slot <= line_beside ? next_slot : fetch_slot;
     end
-    if (hit_line) begin
+    if (line_out) begin
       nxt_row <= ram_line[LINE_W-1:0];
     end else if (capture_low) begin
       nxt_row[DATA_W-1:0] <= r_data;
@@ -911,7 +910,7 @@ module mbr_replay
   assign kind = row[31:30];
   assign next_kind = kind[1] ? row[127:126] : row[63:62];
   assign shifted = kind[1] ? {64'b0, row[LINE_W-1:96]} : row[LINE_W-1:32];
-  assign go = out_space & row_valid & ~chain_miss;
+  assign go = out_space & row_valid & ~emit_miss;
   assign pad = ~row_token & (kind == KIND_PAD);
   assign push = go & ~pad;
   assign last = row_token | (row_rem == COUNT_W'(1));
