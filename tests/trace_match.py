@@ -7,9 +7,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TAG = "rtl-reference-2"
+TAG = "rtl-reference-3"
 # The tag's commit, recorded here too, since a clone need not carry tags.
-REFERENCE = "75e88ef0923118475025f3c9bc1c1ec931abd835"
+REFERENCE = "3ea5fb01a9d55cc36a1d4425c46194aab6adfb10"
 PLUSARGS = ["+test=workload", "+trace", "+period_ns=0.9009"]
 THREADS = "4"
 
