@@ -207,6 +207,24 @@ puts "base cells back in place: $restored"
 detailed_placement
 global_route -end_incremental
 
+# BASE NAMES REBUILT ELSEWHERE
+# A base name that the update gave to another cell in another place is a new
+# gate, and counts as moved already. It is placed and sized like the new
+# cells from here on.
+set rebuilt 0
+dict for {name place} $base_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign $place master x y orient
+  lassign [$inst getLocation] now_x now_y
+  if {[[$inst getMaster] getName] eq $master || ($now_x == $x && $now_y == $y)} continue
+  dict unset held_names $name
+  set held [lsearch -all -inline -not -exact $held $name]
+  $inst setPlacementStatus PLACED
+  incr rebuilt
+}
+puts "base names rebuilt elsewhere: $rebuilt"
+
 # SETUP BY THRESHOLD SWAPS
 # Paths that the new logic left late are mended by threshold swaps alone,
 # base cells included, so that nothing is added and no cell changes width.
@@ -404,7 +422,9 @@ if {[worst_slack -max] < 0} {
 # late ends, each such new cell moves next to the driver, and new cells are
 # sized for their new wires with the base cells untouched. Two rounds. A new
 # cell that several late drivers load moves to the middle of them, since next
-# to one it would put a long wire on the others.
+# to one it would put a long wire on the others. A new cell that drives a
+# base cell of such a path from afar counts that cell among them, so that a
+# late end is not left at the far end of a new cell's wire.
 set new_names {}
 foreach inst [$block getInsts] {
   if {![dict exists $held_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -417,10 +437,32 @@ proc late_driver_moves {new_names} {
   set drivers {}
   set moves {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set previous ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set driver_name [get_full_name [get_property $pin instance]]
+      if {[catch {get_full_name [get_property $pin instance]} pin_inst]} {
+        set previous ""
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        # a base load that a new cell drives from afar
+        if {$previous ne "" && [dict exists $new_names $previous] && ![dict exists $new_names $pin_inst]} {
+          set driver [$block findInst $previous]
+          set load [$block findInst $pin_inst]
+          if {$load eq "NULL"} { set load [$block findInst [string map {\[ \\[ \] \\]} $pin_inst]] }
+          if {$driver ne "NULL" && $load ne "NULL" && ![[$load getMaster] isBlock]
+              && ![string match SDFH* [[$driver getMaster] getName]]} {
+            lassign [$driver getLocation] x y
+            lassign [$load getLocation] load_x load_y
+            if {abs($x - $load_x) + abs($y - $load_y) > 3000} {
+              dict set drivers $previous $pin_inst [list $load_x $load_y]
+            }
+          }
+        }
+        continue
+      }
+      set previous $pin_inst
+      set driver_name $pin_inst
       if {[dict exists $new_names $driver_name]} continue
       set driver [$block findInst $driver_name]
       if {$driver eq "NULL"} continue
