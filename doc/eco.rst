@@ -114,14 +114,17 @@ ECO steps
    ``AOI331`` has ``C1``) is built anew under the driver's name and place,
    since a swap keeps pins by name. A base cell that the update built anew
    under its own name goes back to its base place, and the new cells that
-   it drives follow it.
+   it drives follow it. A base name that the update gave to another cell in
+   another place is a new gate, counted as moved in any case, and is placed
+   and sized like the new cells from here on.
 #. The paths that are still late are mended by a second setup repair that
    may change base cells too, but only by threshold swaps, which keep every
    width, with a margin of 20 ps on the estimated wires. That margin covers
    the difference to extraction, which was 18 ps at a margin of 2 ps.
 #. A new flop that the update hung on a clock net that feeds leaf buffers
    moves below the nearest of those buffers, which carries the same clock,
-   so that it sits at leaf level like the base flops.
+   and on down until its net feeds no further clock buffer, so that it sits
+   at leaf level like the base flops.
 #. Every tie cell that the netlist update added for a pin that turned
    constant is removed, and the pin takes the net of the nearest base tie
    cell of the same kind.
@@ -133,8 +136,9 @@ ECO steps
    wires as routed.
 #. For the 200 worst late ends, each new cell that loads a base driver on
    the path from more than 3 um moves next to that driver, or to the middle
-   of all such drivers where it loads several, and the new cells are sized
-   for their new wires with the base cells held. The
+   of all such drivers where it loads several. A base cell of the path that
+   a new cell drives from more than 3 um counts among them. The new cells
+   are sized for their new wires with the base cells held. The
    changed nets are routed and extracted again, in two rounds at most.
 #. A base cell on a late path may then take a larger size only where its
    row has room up to the next base cell or macro, and new cells there give
@@ -974,13 +978,60 @@ moves to their middle (run 017).
      - **262 (261 added, 1 moved)**
      - **+3.0, +3.3**
 
+Twelfth attempt, on the base of run 018
+---------------------------------------
+
+The base of run 018 carries the fetcher that holds a chained line. On it the
+steps of the eleventh attempt added or moved 306 instances (290 added, 16
+moved). Before the last sizing step only two ends missed, ``alloc_req`` of
+lanes 2 and 0 (-38.9 and -30.4 ps), and that step upsized 15 base cells,
+which then moved:
+
+* Lane 2. The update had rebuilt the base name ``_150311_`` (``NAND2xp5``
+  in the base, ``AND5x2`` now) 31 um from its base place, where an
+  ``AOI22xp33`` of the base drove it (242 ps of slew). Such a cell counts as
+  moved in any case, so it now leaves the held cells and is placed and
+  sized like the new ones.
+* Lane 0. The new ``AOI211x1`` into ``alloc_req`` sat 43 um from the flop.
+  A base cell of a late path that a new cell drives from afar now counts
+  among the places that the new cell moves to.
+
+The own clock report then gave revision B 53.4 ps of ``clk`` skew at SS,
+against 30.7 ps for the base. The earliest sink was the new flop
+``g_lane[1].u_lane.early_close_event``, which the leaf step had moved one
+buffer down, onto a net that fed seven more clock buffers. The step now
+moves a new flop down until its net feeds no clock buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Added or moved
+     - Setup, hold at FF after routing
+   * - eleventh attempt
+     - 306 (290 added, 16 moved)
+     - +3.1, +6.9 ps
+   * - rebuilt base names placed as new cells, far base loads
+     - 296 (290 added, 6 moved)
+     - +3.1, +6.7 ps
+   * - and new flops down to the last clock buffer
+     - **295 (290 added, 5 moved)**
+     - **+3.0, +7.1 ps**
+
+Of the 290 added cells, 178 are new gates of the revised cones (4 of them
+under their synthesis names), 44 inverters, and 68 cells and flops of the
+new counter. Of the 44 inverters, 16 are the only reader of their driver
+but stay: three drivers have no inverting twin (two full adders and a
+buffer), and for the others the twin would drive less strongly than the
+inverter or is wider than the base driver.
+
 Open points
 -----------
 
-* The limit of 300 is met with 38 instances in hand on the base of run 017.
+* The limit of 300 is met with 5 instances in hand on the base of run 018.
   The update's count moves with the base netlist (273 added on the
-  recovered base, 298 on the base of run 015, 261 on the base of run 017),
-  so a new base needs a new count.
+  recovered base, 298 on the base of run 015, 261 on the base of run 017,
+  290 on the base of run 018), so a new base needs a new count.
 * For 7 of the 16 counter bits the read path takes two cells (an inverter
   for ``Q``, since no scan flop has a ``Q`` output, and the AO21 into the
   read data). The other 9 bits read ``QN`` through one OAI21.

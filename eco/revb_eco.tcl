@@ -241,31 +241,35 @@ set_placement_status $held LOCKED
 # The update can hang a new flop on a clock net that feeds leaf buffers,
 # one buffer ahead of every base flop, which widened the skew at SS to
 # 61 ps. Such a flop moves to the output of the nearest of those buffers,
-# which carries the same clock.
+# which carries the same clock, and on down until its net feeds no further
+# clock buffer. A single step left one flop on a net that fed seven more
+# clock buffers, 53 ps of skew at SS.
 set releafed 0
 foreach inst [$block getInsts] {
   if {[dict exists $held_names [$inst getName]]} continue
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  if {$net eq "NULL"} continue
   lassign [$inst getLocation] x y
-  set nearest NULL
-  set best 0
-  foreach pin [$net getITerms] {
-    set other [$pin getInst]
-    if {![string match clkbuf_* [$other getName]] || [[$pin getMTerm] getName] ne "A"} continue
-    lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$nearest eq "NULL" || $distance < $best} {
-      set nearest $other
-      set best $distance
+  set moved 0
+  while {[set net [$clock_pin getNet]] ne "NULL"} {
+    set nearest NULL
+    set best 0
+    foreach pin [$net getITerms] {
+      set other [$pin getInst]
+      if {![string match clkbuf_* [$other getName]] || [[$pin getMTerm] getName] ne "A"} continue
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "NULL" || $distance < $best} {
+        set nearest $other
+        set best $distance
+      }
     }
+    if {$nearest eq "NULL"} break
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    set moved 1
   }
-  if {$nearest eq "NULL"} continue
-  $clock_pin disconnect
-  $clock_pin connect [[$nearest findITerm Y] getNet]
-  incr releafed
+  incr releafed $moved
 }
 puts "new flops at leaf level: $releafed moved below a leaf buffer"
 
