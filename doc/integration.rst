@@ -83,26 +83,26 @@ pins of the flops and macros, without the top's driver:
      - Revision B, SS
      - Revision B, FF
    * - ``clk`` insertion, min / mean / max (ps)
-     - 245.7 / 261.1 / 277.8
-     - 151.4 / 167.4 / 185.3
-     - 246.0 / 261.3 / 278.1
-     - 151.5 / 167.5 / 185.5
+     - 252.1 / 270.2 / 282.7
+     - 165.7 / 179.5 / 194.7
+     - 252.3 / 270.5 / 283.3
+     - 165.8 / 179.7 / 195.2
    * - ``clk`` skew (ps)
-     - 32.1
-     - 33.9
-     - 32.1
-     - 34.0
+     - 30.7
+     - 29.1
+     - 31.0
+     - 29.3
    * - ``cfg_clk`` insertion, mean (ps)
-     - 273.7
-     - 167.3
-     - 273.7
-     - 167.3
+     - 269.9
+     - 168.8
+     - 269.9
+     - 168.8
 
 The figures are those of the clock report (``make clock-report``, run by
-``make own-checks``) on the views of run 017, built at commit ``d83047b``.
+``make own-checks``) on the views of run 018, built at commit ``bc2f30b``.
 The plan allows 380 ps of insertion at SS, so that the block balances with
 the shader cores. The 20 flops that revision B adds hang below existing leaf
-buffers of the tree, so revision B's insertion is the base's within 0.2 ps.
+buffers of the tree, so revision B's insertion is the base's within 0.6 ps.
 
 Pin skew between ``clk`` and ``cfg_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,14 +147,15 @@ below it at FF:
   separate clock paths of 100 ps each at SS.
 * The sums, 20.7 ps at SS and 13.8 ps at FF, are rounded up.
 
-In the layout of run 017 the ``cfg_clk`` mean insertion is 12.6 ps above the
-``clk`` mean at SS and 0.1 ps below it at FF, because the ``cfg_clk`` tree of
-101 sinks is built apart from the ``clk`` tree and its length moves from one
-layout to the next (23.1 ps above at SS in run 015). The top therefore
-balances the ``cfg_clk`` pin to the ``clk`` pin within the bound, not to its
-own mean insertion. The block's own ``cfg_clk`` sinks then arrive up to
-about 13 ps after the ``clk`` sinks, which the sign-off timing of the block
-already includes. The bound in the constraints stays as derived.
+In the layout of run 018 the ``cfg_clk`` mean insertion is 0.3 ps below the
+``clk`` mean at SS and 10.7 ps below it at FF, because the ``cfg_clk`` tree
+of 101 sinks is built apart from the ``clk`` tree and its length moves from
+one layout to the next (12.6 ps above at SS in run 017, 23.1 ps above in
+run 015). The top therefore balances the ``cfg_clk`` pin to the ``clk`` pin
+within the bound, not to its own mean insertion. The block's own
+``cfg_clk`` sinks then arrive up to about 11 ps before the ``clk`` sinks,
+which the sign-off timing of the block already includes. The bound in the
+constraints stays as derived.
 
 The constraints set the bound as an uncertainty from each clock to the
 other. The timer takes such an uncertainty in place of the common one
@@ -203,7 +204,7 @@ The port budgets of the constraints (meshlet 315 ps, replay 405 ps, AXI4
 mode. ``make handoff-check`` reads each revision's slow and fast timing model
 and compares its setup, hold and clock-to-output arcs with the same budgets,
 counted from the clock arrival file. The smallest margins that it reports
-on the views of run 017 (commit ``d83047b``):
+on the views of run 018 (commit ``bc2f30b``):
 
 .. list-table:: Smallest margin of each port group in ps, base / revision B
    :header-rows: 1
@@ -214,42 +215,40 @@ on the views of run 017 (commit ``d83047b``):
      - Output late, SS
      - Output early, FF
    * - Meshlet stream (``clk``)
-     - +237.5 / +237.0
-     - +25.4 / +25.3
-     - +90.4 / +90.0
-     - +92.6 / +92.5
+     - +204.3 / +204.0
+     - +20.6 / +21.4
+     - +84.9 / +83.9
+     - +85.9 / +87.0
    * - Replay (``clk``)
-     - +52.8 / +52.3
-     - +26.0 / +25.9
-     - +30.8 / +30.0
-     - +51.6 / +51.6
+     - +78.2 / +77.1
+     - +14.7 / +15.2
+     - +76.0 / +58.9
+     - +47.8 / +48.4
    * - AXI4 master (``clk``)
-     - +31.5 / +31.0
-     - +23.5 / +23.3
-     - +66.0 / +65.5
-     - +44.8 / +44.7
+     - +28.5 / +28.0
+     - +18.6 / +19.1
+     - +65.7 / +65.5
+     - +38.2 / +38.8
    * - AXI4-Lite slave (``cfg_clk``)
-     - +633.7 / +634.3
-     - +15.4 / +15.5
-     - +529.8 / +530.3
-     - +49.4 / +49.5
+     - +629.7 / +628.4
+     - +13.7 / +13.7
+     - +503.0 / +503.9
+     - +45.3 / +45.3
    * - Scan chains 1 to 15 (``clk``)
-     - +143.6 / +143.0
-     - +26.4 / +26.3
-     - +110.3 / +109.9
-     - +50.1 / +50.0
+     - +130.1 / +129.7
+     - +18.7 / +19.5
+     - +113.1 / +112.9
+     - +48.0 / +48.5
 
 Output arcs are read at the constraints' load of 5 fF on top of the port's
 own pin capacitance, as a top's timer adds them. The models carry the clock
-tree's latency as well. At SS the ``clk`` pin's latency runs from 217.0 to
-261.9 ps in the base and from 217.2 to 262.2 ps in revision B, and at FF from
-140.4 to 179.8 ps in the base and from 140.6 to 180.0 ps in revision B. The
-pin capacitance of ``clk`` is 3.708 fF at SS and 4.204 fF at FF in both
-revisions. One arc lies outside the check's tolerance of 2 ps: the slow
-models' hold arc of ``m_axi_arready`` gives 145.9 ps where the timer gives
-142.9 ps (146.1 and 143.1 ps in revision B), so the models ask the top for
-3 ps more hold at that pin than the block needs, and ``make handoff-check``
-fails on it (run 017). On the release 1.0 models, flat timing with the sign-off
+tree's latency as well. At SS the ``clk`` pin's latency runs from 228.5 to
+271.1 ps in the base and from 228.7 to 271.6 ps in revision B, and at FF from
+153.7 to 190.8 ps in the base and from 153.9 to 191.2 ps in revision B. The
+pin capacitance of ``clk`` is 2.832 fF at SS and 3.328 fF at FF in both
+revisions. Every arc of the four models lies within the check's tolerance
+of 2 ps of the timer's own figure (4,444 figures a model). On the release
+1.0 models, flat timing with the sign-off
 constraints read inputs 5 to 11 ps worse than the models, because the
 constraints' input driving cell is not in them, and outputs 9 to 20 ps
 better, because clock-path pessimism is not removed in them. That comparison
@@ -271,24 +270,24 @@ Power and IR drop
 -----------------
 
 The power at the sustained workload (bench run ``workload``, typical corner)
-is 192.1 mW in the base (sign-off run ``base-017``) and 192.2 mW in
-revision B (``revb-017``). The 24 SRAM macros take 164.0 mW of it in two
+is 192.0 mW in the base (sign-off run ``base-018``) and in revision B
+(``revb-018``). The 24 SRAM macros take 164.0 mW of it in two
 parts. Their Liberty models give 122.8 mW at the workload's activity, as the
 sign-off power run's list of instances shows, and the specification's macro
 powers add 41.2 mW on top (1.2 mW for each of the 16 register files, 2.0 mW
 for each of the four 256 x 64 memories and 3.5 mW for each of the four
 256 x 128 memories). Both parts are estimates, because the models are the
-kit's example SRAM views. The standard cells take 28.2 mW in the base: the
-clock network 12.4 mW, the registers 11.8 mW and other logic 3.9 mW. Glitch
+kit's example SRAM views. The standard cells take 28.0 mW in the base: the
+clock network 12.3 mW, the registers 11.8 mW and other logic 3.9 mW. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays.
 
 The static IR drop of the block, with the supply fed over its own M9 straps,
-is 1.56% on VDD (10.9 mV of 0.7 V) and 1.23% on VSS (8.6 mV) in the base
-(sign-off run ``base-017``). The drops of the levels add, so of the chip's
-budget of 2% a rail the block uses 78% on VDD and 62% on VSS. The top's grid
-must deliver the supply to the block's M9 straps within the remaining 0.44%
-on VDD (3.1 mV) and 0.77% on VSS (5.4 mV), measured at the block's straps
+is 1.30% on VDD (9.1 mV of 0.7 V) and 1.03% on VSS (7.2 mV) in the base
+(sign-off run ``base-018``). The drops of the levels add, so of the chip's
+budget of 2% a rail the block uses 65% on VDD and 52% on VSS. The top's grid
+must deliver the supply to the block's M9 straps within the remaining 0.70%
+on VDD (4.9 mV) and 0.97% on VSS (6.8 mV), measured at the block's straps
 under this power.
 
 Pins and floorplan

@@ -265,6 +265,28 @@ hold), and a sign-off column gives the command's verdict where one was run.
      - 262 instances added or moved
      - ``revb-017``: SIGNOFF PASS, 30 checks, recorded; 28.2 mW outside
        the macros
+   * - 018
+     - replay fetcher holds a chained line after a held output, new base
+     - views
+     - +14.3
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 31,964
+     - ``base-018``: SIGNOFF PASS, 29 checks, recorded; 28.0 mW outside
+       the macros
+   * - 018
+     - revision B on the run 018 base, with the ECO rules of run 018
+     - ECO
+     - +3.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 295 instances added or moved
+     - ``revb-018``: SIGNOFF PASS, 30 checks, recorded; 28.0 mW outside
+       the macros
 
 Cell area includes the macros from run 002 on. Sign-off run ``base-004`` was
 stopped by the kernel's out-of-memory killer after 22 minutes, while the
@@ -274,6 +296,6 @@ alone as ``base-005``. Earlier, ``base-001`` was stopped the same way. A
 sign-off run needs about 12 GB for its own process and must run alone. Sign-off runs are named by
 their output folder under ``build/signoff`` (run 004: ``base-003``, run 005:
 ``base-004``, run 006: ``base-007`` and ``base-009``, revision B: ``revb-001``,
-run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``, run 012: ``base-012a`` and ``base-012``, run 013: ``revb-013``, run 014: ``base`` and ``revb`` in the clone's own build folder, run 015: ``base``, stopped once for the pins, ``base``, ``base-015`` and ``revb-015``, run 016: ``revb-016``, stopped on a layout that the proof had found not equivalent, then stopped after its slew check failed, and ``revb-016``, run 017: ``base-017`` and ``revb-017``). Run 007 gives
+run 008: ``revb-007``, run 009: ``base-011``, run 010: ``revb-008``, run 012: ``base-012a`` and ``base-012``, run 013: ``revb-013``, run 014: ``base`` and ``revb`` in the clone's own build folder, run 015: ``base``, stopped once for the pins, ``base``, ``base-015`` and ``revb-015``, run 016: ``revb-016``, stopped on a layout that the proof had found not equivalent, then stopped after its slew check failed, and ``revb-016``, run 017: ``base-017`` and ``revb-017``, run 018: ``base-018`` and ``revb-018``). Run 007 gives
 its figures at global routing without repair, so its WNS is not comparable
 with the routed runs.
