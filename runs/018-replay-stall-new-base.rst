@@ -256,5 +256,8 @@ Not checked
   the default seed gives. With other seeds the RTL of run 017 can pass a
   sequence.
 * The comparison of flat timing with the timing models was not made again.
-* No release call was made on this state, and no rebuild from a clean
-  checkout was made with this record.
+* No release call was made on this state. A run of ``.ci/run`` from a
+  fresh clone of commit ``6d79096`` with an empty ``HOME`` and an empty
+  stage cache passed in 30.4 minutes, over its aim of 30 minutes (26.0 in
+  run 017), 13.8 of them in the self-tests. No other rebuild from a clean
+  checkout was made.
